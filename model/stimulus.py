@@ -1,0 +1,234 @@
+import numpy as np
+
+from pathlib import Path
+
+from model import channelizer, svr_model
+from model.lane import TAPS_PER_PATH, rotate_decision
+
+SAMPLES_PER_SYMBOL = 20
+SUBCARRIER_SPACING = 1 / SAMPLES_PER_SYMBOL      # cycles per converter sample
+LEVELS = np.array([-3, -1, 1, 3])
+GRAY = {-3: 0b00, -1: 0b01, 1: 0b11, 3: 0b10}
+
+ROLL_OFF = 0.05
+ROTATION_DEGREES = 12.0
+DELAY = 0.3                 # converter samples
+DELAY_DRIFT = 0.1           # converter samples over a case
+NOISE_RMS = 0.7             # converter LSB
+
+# Symbol n of the lane has its newest sample in lane cycle 2 + 2n, and the identity preset reads the centre tap
+# (T - 1) div 2 samples earlier. That sample is ADC line 2n - 8 - centre, whose output is centred 33 converter
+# samples before the line starts, so symbol j is centred on converter sample 20 j + FIRST_CENTRE.
+CENTRE_TAP = (TAPS_PER_PATH - 1) // 2
+FIRST_CENTRE = (-113 - 10 * CENTRE_TAP) % SAMPLES_PER_SYMBOL
+# Lane symbol index of transmitted symbol 0
+SYMBOL_OFFSET = (FIRST_CENTRE + 113 + 10 * CENTRE_TAP) // SAMPLES_PER_SYMBOL
+
+
+def root_raised_cosine(roll_off, t):
+    """Root-raised-cosine pulse at times t in symbols, peak 1 - a + 4a/pi."""
+    x = np.asarray(t, float)
+    small = np.abs(x) < 1e-9
+    edge = np.abs(np.abs(x) - 1 / (4 * roll_off)) < 1e-9
+    safe = np.where(small | edge, 0.5, x)
+    numerator = np.sin(np.pi * safe * (1 - roll_off)) + 4 * roll_off * safe * np.cos(np.pi * safe * (1 + roll_off))
+    pulse = numerator / (np.pi * safe * (1 - (4 * roll_off * safe) ** 2))
+    angle = np.pi / (4 * roll_off)
+    edge_value = roll_off / np.sqrt(2) * ((1 + 2 / np.pi) * np.sin(angle) + (1 - 2 / np.pi) * np.cos(angle))
+    pulse = np.where(edge, edge_value, pulse)
+    return np.where(small, 1 - roll_off + 4 * roll_off / np.pi, pulse)
+
+
+def stokes_rotation(axis, degrees):
+    """Real 3x3 rotation about an axis in Stokes space."""
+    axis = np.asarray(axis, float) / np.linalg.norm(axis)
+    angle = np.radians(degrees)
+    cross = np.array([[0, -axis[2], axis[1]], [axis[2], 0, -axis[0]], [-axis[1], axis[0], 0]])
+    return np.eye(3) + np.sin(angle) * cross + (1 - np.cos(angle)) * cross @ cross
+
+
+def centre_gain(roll_off, span=16):
+    """Peak of the transmit pulse through the polyphase prototype, the half-band being flat over every subcarrier."""
+    t = np.arange(-span * SAMPLES_PER_SYMBOL, span * SAMPLES_PER_SYMBOL + 1) / SAMPLES_PER_SYMBOL
+    pulse = root_raised_cosine(roll_off, t)
+    prototype = np.zeros(2 * len(channelizer.PROTOTYPE))
+    prototype[::2] = np.array(channelizer.PROTOTYPE) / sum(channelizer.PROTOTYPE)
+    return np.convolve(pulse, prototype).max()
+
+
+def generate(cycles, seed=1, subcarriers=range(1, 9), roll_off=ROLL_OFF, level=4.0, delay=DELAY,
+             delay_drift=DELAY_DRIFT, rotation_axis=(1.0, 2.0, 3.0), rotation_degrees=ROTATION_DEGREES,
+             noise_rms=NOISE_RMS, full_scale=None):
+    """Converter lines adc[c, component, i] (int8) and the transmitted symbols.
+
+    level is the envelope, in converter LSB, of symbol level 1 at the peak of the received pulse; 4 gives the lane's
+    inner level 32, since the channelizer's gain is 8. The link delay (converter samples) drifts linearly by delay_drift over the case,
+    which turns subcarrier m by m x 18 degrees per sample. full_scale scales the signal past the converter's range.
+    """
+    rng = np.random.default_rng(seed)
+    samples = cycles * channelizer.SAMPLES_PER_CYCLE
+    symbol_count = (samples - FIRST_CENTRE) // SAMPLES_PER_SYMBOL + 1
+    rotation = stokes_rotation(rotation_axis, rotation_degrees)
+    amplitude = level / centre_gain(roll_off)
+    if full_scale is not None:
+        amplitude *= full_scale
+    symbols = np.zeros((8, 3, symbol_count), complex)
+    for m in range(1, 9):
+        for stream in range(3):
+            symbols[m - 1, stream] = LEVELS[rng.integers(0, 4, symbol_count)] + 1j * LEVELS[rng.integers(0, 4, symbol_count)]
+    n = np.arange(samples)
+    link = delay + delay_drift * n / samples
+    t = n - link
+    span = 16
+    signal = np.zeros((3, samples))
+    for m in subcarriers:
+        envelope = np.zeros((3, samples), complex)
+        for j in range(symbol_count):
+            centre = FIRST_CENTRE + SAMPLES_PER_SYMBOL * j
+            low = max(0, centre - span * SAMPLES_PER_SYMBOL)
+            high = min(samples, centre + span * SAMPLES_PER_SYMBOL + 1)
+            if low >= high:
+                continue
+            pulse = root_raised_cosine(roll_off, (t[low:high] - centre) / SAMPLES_PER_SYMBOL)
+            envelope[:, low:high] += symbols[m - 1][:, j][:, None] * pulse[None, :]
+        carrier = np.exp(2j * np.pi * m * SUBCARRIER_SPACING * t)
+        signal += np.real(rotation @ envelope * carrier[None, :])
+    signal = amplitude * signal + noise_rms * rng.standard_normal(signal.shape)
+    adc = np.clip(np.round(signal), -128, 127).astype(np.int64)
+    adc = adc.reshape(3, cycles, channelizer.SAMPLES_PER_CYCLE).transpose(1, 0, 2)
+    return adc, symbols
+
+
+def gray_vector(symbol_triplet):
+    """12-bit decision vector of three complex symbols: output o in [4o+3:4o], I low."""
+    word = 0
+    for o, value in enumerate(symbol_triplet):
+        word |= GRAY[int(value.real)] << (4 * o)
+        word |= GRAY[int(value.imag)] << (4 * o + 2)
+    return word
+
+
+def adc_line(line):
+    """60 hex digits: {adc_s3_data, adc_s2_data, adc_s1_data}, sample 0 in the low byte of each."""
+    word = 0
+    for component in range(3):
+        for i in range(channelizer.SAMPLES_PER_CYCLE):
+            word |= (int(line[component, i]) & 0xFF) << (80 * component + 8 * i)
+    return "%060x" % word
+
+
+# CASES
+# Each case keeps to a few thousand clk_core cycles so that the full design simulates it in seconds
+CROSSTALK_NOTE = ("No error-free claim: neighbouring subcarriers overlap at the channel edges (spacing equal to the\n"
+                  "symbol rate), so the figures below are measured, not judged. fec.hex is exact.")
+CLIPPING_NOTE = ("No error-free claim: the converter input is clipped, which exercises the mix's saturation of -128\n"
+                 "and the output saturation. fec.hex is exact.")
+CASES = {
+    "workload": dict(cycles=6000, seed=1, subcarriers=range(1, 9), converge=False, note=CROSSTALK_NOTE),
+    "sparse": dict(cycles=6000, seed=2, subcarriers=(1, 3, 5, 7), converge=True, note=""),
+    "fullscale": dict(cycles=800, seed=3, subcarriers=range(1, 9), converge=False, note=CLIPPING_NOTE, full_scale=4.0),
+}
+NO_CLAIM = 0xFFFFFFFF
+CONVERGENCE_MARGIN = 50
+
+
+def quadrant_errors(result, symbols, lane, quadrant, valid_from):
+    """Per fec line: True where lane's decision, turned by quadrant, differs from the transmitted symbol."""
+    errors = []
+    for line in range(valid_from, len(result["fec_data"])):
+        j = result["symbol"][line] - SYMBOL_OFFSET
+        decision = rotate_decision((result["fec_data"][line] >> (12 * lane)) & 0xFFF, quadrant)
+        errors.append(j < 0 or decision != gray_vector(symbols[lane, :, j]))
+    return np.array(errors)
+
+
+def build_case(name):
+    """Runs the chain on a case; returns the files' lines and the figures for its README."""
+    settings = dict(CASES[name])
+    cycles = settings.pop("cycles")
+    converge = settings.pop("converge")
+    note = settings.pop("note")
+    adc, symbols = generate(cycles, **settings)
+    result = svr_model.run(adc)
+    valid = np.array(result["fec_valid"])
+    first = int(np.argmax(valid == 0xFF))
+    # Keep the decisions whose every sample came from adc.hex
+    last = max(i for i in range(len(valid)) if result["newest_line"][i] < cycles)
+    lines = range(first, last + 1)
+    used = [m - 1 for m in settings["subcarriers"]]
+    quadrants = [0] * 8
+    figures = {}
+    for lane in used:
+        counts = [quadrant_errors(result, symbols, lane, q, first)[len(lines) // 2:len(lines)].sum() for q in range(4)]
+        quadrants[lane] = int(np.argmin(counts))
+    errors = np.zeros(len(lines), bool)
+    for lane in used:
+        lane_errors = quadrant_errors(result, symbols, lane, quadrants[lane], first)[:len(lines)]
+        errors |= lane_errors
+        figures[lane] = lane_errors
+    if converge and errors[len(lines) // 2:].any():
+        raise ValueError(f"{name}: decisions still fail in the second half")
+    if converge:
+        wrong = np.nonzero(errors)[0]
+        convergence = int(wrong[-1]) + 1 + CONVERGENCE_MARGIN if len(wrong) else 0
+    else:
+        convergence = NO_CLAIM
+    symbol_lines = []
+    for i in lines:
+        j = result["symbol"][i] - SYMBOL_OFFSET
+        word = 0
+        for lane in used:
+            if 0 <= j < symbols.shape[2]:
+                word |= gray_vector(symbols[lane, :, j]) << (12 * lane)
+        symbol_lines.append("%024x" % word)
+    used_mask = sum(1 << lane for lane in used)
+    meta = [cycles, len(lines), result["newest_line"][first], convergence] + quadrants + [used_mask]
+    files = {
+        "adc.hex": [adc_line(adc[c]) for c in range(cycles)],
+        "fec.hex": ["%024x" % result["fec_data"][i] for i in lines],
+        "symbols.hex": symbol_lines,
+        "meta.hex": ["%x" % value for value in meta],
+    }
+    return files, dict(result=result, first=first, lines=len(lines), figures=figures, quadrants=quadrants,
+                       convergence=convergence, used=used, settings=settings, cycles=cycles, note=note)
+
+
+def write_case(name, folder):
+    files, info = build_case(name)
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    for file_name, lines in files.items():
+        (folder / file_name).write_text("\n".join(lines) + "\n")
+    settings = info["settings"]
+    text = [
+        f"Generated by: python3 -m model.stimulus {name} {folder}",
+        "",
+        f"Case {name}: {info['cycles']} converter lines, {info['lines']} fec lines, subcarriers "
+        + ", ".join(str(m) for m in settings["subcarriers"]) + " on.",
+        f"Roll-off {ROLL_OFF}, Stokes rotation {ROTATION_DEGREES:g} degrees, link delay {DELAY} to "
+        f"{DELAY + DELAY_DRIFT:g} converter samples (phase drift of subcarrier m: m x {18 * DELAY_DRIFT:g} degrees "
+        f"over the case), noise {NOISE_RMS} LSB rms"
+        + (f", signal {settings['full_scale']} times past the converter's range." if "full_scale" in settings else "."),
+        f"Latency: {svr_model.latency_cycles(info['result'])} clk_core cycles from the capture of the newest sample to "
+        "the fec_clk edge after which the decision is valid.",
+        "",
+        "meta.hex: adc lines, fec lines, adc line of the newest sample of fec line 0, first fec line from which the",
+        "checked lanes decide without error (ffffffff: no such claim), quadrant of lanes 0 to 7, mask of the lanes",
+        "whose symbols.hex entries are checked (unused lanes are 0 in symbols.hex and their bit is 0 here).",
+        "",
+    ]
+    if info["note"]:
+        text += [info["note"], ""]
+    text += ["Decision errors per lane (fec lines whose 12-bit vector differs from symbols.hex, quadrant applied):"]
+    half = info["lines"] // 2
+    for lane in info["used"]:
+        errors = info["figures"][lane]
+        text.append(f"lane {lane}: quadrant {info['quadrants'][lane]}, {int(errors.sum())} of {len(errors)} lines, "
+                    f"{int(errors[half:].sum())} of {len(errors) - half} in the second half")
+    (folder / "README").write_text("\n".join(text) + "\n")
+    return info
+
+
+if __name__ == "__main__":
+    import sys
+    write_case(sys.argv[1], sys.argv[2] if len(sys.argv) > 2 else f"tests/cases/{sys.argv[1]}")
