@@ -1,0 +1,95 @@
+{
+  "top": "svr_lane",
+  "files": [
+    "rtl/svr_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/lane_clocks.sv",
+    "rtl/lane_input.sv",
+    "rtl/mimo_fir.sv",
+    "rtl/derotator.sv",
+    "rtl/slicer.sv",
+    "rtl/lms.sv",
+    "rtl/lane_regs.sv",
+    "rtl/lane_output.sv",
+    "rtl/svr_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "half_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "svr_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/clock_mux.sv",
+      "rtl/clock_ctrl.sv",
+      "rtl/adc_capture.sv",
+      "rtl/hb_r2c.sv",
+      "rtl/pfb.sv",
+      "rtl/dft10.sv",
+      "rtl/channelizer.sv",
+      "rtl/axi_regs.sv",
+      "rtl/tap_ctrl.sv",
+      "rtl/tap_bank_ram.sv",
+      "rtl/gather.sv",
+      "rtl/svr.sv",
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/svr_tb_pkg.sv",
+      "tb/svr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=sparse",
+      "+test=fullscale",
+      "+test=resets",
+      "+test=reset_min +order=together +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_min +order=alone +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=cut_load",
+      "+test=cut_snapshot",
+      "+test=cut_axi",
+      "+test=lanes",
+      "+test=tapsets",
+      "+test=tapsat"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lane.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/svr_lane/config.mk",
+    "sdc": [
+      "constraints/svr_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

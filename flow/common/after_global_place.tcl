@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] stage.tcl]
+save_stage 3_3_place_gp 1
