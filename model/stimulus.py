@@ -3,7 +3,7 @@ import numpy as np
 from pathlib import Path
 
 from model import channelizer, svr_model
-from model.lane import TAPS_PER_PATH, rotate_decision
+from model.lane import STEP, TAPS_PER_PATH, pack_tap_set, rotate_decision
 
 SAMPLES_PER_SYMBOL = 20
 SUBCARRIER_SPACING = 1 / SAMPLES_PER_SYMBOL      # cycles per converter sample
@@ -123,19 +123,31 @@ CROSSTALK_NOTE = ("No error-free claim: neighbouring subcarriers overlap at the 
                   "symbol rate), so the figures below are measured, not judged. fec.hex is exact.")
 CLIPPING_NOTE = ("No error-free claim: the converter input is clipped, which exercises the mix's saturation of -128\n"
                  "and the output saturation. fec.hex is exact.")
+SATURATION_NOTE = ("No error-free claim: at a tenth of the nominal level every point is sliced as an inner one, so the\n"
+                   "LMS keeps raising the gain until the main taps saturate. The link delay is zero because the\n"
+                   "derotator never sees a corner point at this level and a residual phase would hold the gain below\n"
+                   "the limit. fec.hex and taps.hex are exact.")
+# Lane registers written before the core reset that starts the case: STEP with mu shift 0, gain shift at reset
+FAST_STEP = [(lane, STEP, 0x0000_0200) for lane in range(8)]
 CASES = {
     "workload": dict(cycles=6000, seed=1, subcarriers=range(1, 9), converge=False, note=CROSSTALK_NOTE),
     "sparse": dict(cycles=6000, seed=2, subcarriers=(1, 3, 5, 7), converge=True, note=""),
     "fullscale": dict(cycles=800, seed=3, subcarriers=range(1, 9), converge=False, note=CLIPPING_NOTE, full_scale=4.0),
+    "tapsat": dict(cycles=7000, seed=4, subcarriers=range(1, 9), converge=False, note=SATURATION_NOTE, level=0.4,
+                   delay=0.0, delay_drift=0.0, registers=FAST_STEP, saturate=True),
 }
 NO_CLAIM = 0xFFFFFFFF
 CONVERGENCE_MARGIN = 50
+TAP_LIMITS = (-2048, 2047)
+# Zero lines fed after adc.hex so that the final taps are settled; the testbench feeds at least 480
+ZERO_LINES = 200
+SETTLE_LIMIT = 100
 
 
-def quadrant_errors(result, symbols, lane, quadrant, valid_from):
+def quadrant_errors(result, symbols, lane, quadrant, lines):
     """Per fec line: True where lane's decision, turned by quadrant, differs from the transmitted symbol."""
     errors = []
-    for line in range(valid_from, len(result["fec_data"])):
+    for line in lines:
         j = result["symbol"][line] - SYMBOL_OFFSET
         decision = rotate_decision((result["fec_data"][line] >> (12 * lane)) & 0xFFF, quadrant)
         errors.append(j < 0 or decision != gray_vector(symbols[lane, :, j]))
@@ -148,22 +160,29 @@ def build_case(name):
     cycles = settings.pop("cycles")
     converge = settings.pop("converge")
     note = settings.pop("note")
+    registers = settings.pop("registers", ())
+    saturate = settings.pop("saturate", False)
     adc, symbols = generate(cycles, **settings)
-    result = svr_model.run(adc)
+    padded = np.concatenate([adc, np.zeros((ZERO_LINES,) + adc.shape[1:], adc.dtype)])
+    result = svr_model.run(padded, registers=registers)
+    final_taps, settled, saturated = settle_taps(result, cycles)
+    if saturate and not saturated:
+        raise ValueError(f"{name}: no tap reaches the 12-bit limit")
     valid = np.array(result["fec_valid"])
     first = int(np.argmax(valid == 0xFF))
-    # Keep the decisions whose every sample came from adc.hex
-    last = max(i for i in range(len(valid)) if result["newest_line"][i] < cycles)
+    # Keep the decisions whose every sample came from adc.hex and that leave before the zero lines reach the lanes
+    edges = len(range(result["start"], cycles + svr_model.LANE_CYCLE_OF_LINE0 - 1, 2)) - svr_model.GATHER_STAGES
+    last = max(i for i in range(edges) if result["newest_line"][i] < cycles)
     lines = range(first, last + 1)
     used = [m - 1 for m in settings["subcarriers"]]
     quadrants = [0] * 8
     figures = {}
     for lane in used:
-        counts = [quadrant_errors(result, symbols, lane, q, first)[len(lines) // 2:len(lines)].sum() for q in range(4)]
+        counts = [quadrant_errors(result, symbols, lane, q, lines)[len(lines) // 2:].sum() for q in range(4)]
         quadrants[lane] = int(np.argmin(counts))
     errors = np.zeros(len(lines), bool)
     for lane in used:
-        lane_errors = quadrant_errors(result, symbols, lane, quadrants[lane], first)[:len(lines)]
+        lane_errors = quadrant_errors(result, symbols, lane, quadrants[lane], lines)
         errors |= lane_errors
         figures[lane] = lane_errors
     if converge and errors[len(lines) // 2:].any():
@@ -183,14 +202,39 @@ def build_case(name):
         symbol_lines.append("%024x" % word)
     used_mask = sum(1 << lane for lane in used)
     meta = [cycles, len(lines), result["newest_line"][first], convergence] + quadrants + [used_mask]
+    if registers:
+        meta.append(len(registers))
+        for lane, address, value in registers:
+            meta += [lane, address, value]
     files = {
         "adc.hex": [adc_line(adc[c]) for c in range(cycles)],
         "fec.hex": ["%024x" % result["fec_data"][i] for i in lines],
         "symbols.hex": symbol_lines,
         "meta.hex": ["%x" % value for value in meta],
+        "taps.hex": ["%016x" % word for lane in range(8) for word in pack_tap_set(final_taps[lane])],
     }
     return files, dict(result=result, first=first, lines=len(lines), figures=figures, quadrants=quadrants,
-                       convergence=convergence, used=used, settings=settings, cycles=cycles, note=note)
+                       convergence=convergence, used=used, settings=settings, cycles=cycles, note=note,
+                       registers=registers, final_taps=final_taps, settled=settled, saturated=saturated)
+
+
+def settle_taps(result, cycles):
+    """Each lane's taps after the zero lines, the clk_core cycles from the last adc line's capture to the last
+    tap change, and the (lane, tap, value) entries at the 12-bit limit."""
+    settled = 0
+    saturated = []
+    final_taps = {}
+    for lane, model in result["lanes"].items():
+        taps = np.array([entry["taps"] for entry in model.history])
+        changes = np.nonzero((taps[1:] != taps[:-1]).any(axis=1))[0] + 1
+        if len(changes):
+            # lane step i is the clk_half edge at clk_core edge E(3 + start + 2i); line c is captured at E(c + 1)
+            settled = max(settled, 3 + result["start"] + 2 * int(changes[-1]) - cycles)
+        final_taps[lane] = taps[-1]
+        saturated += [(lane, t, int(v)) for t, v in enumerate(taps[-1]) if v in TAP_LIMITS]
+    if settled > SETTLE_LIMIT:
+        raise ValueError(f"taps still change {settled} cycles after the last adc line")
+    return final_taps, settled, saturated
 
 
 def write_case(name, folder):
@@ -200,23 +244,47 @@ def write_case(name, folder):
     for file_name, lines in files.items():
         (folder / file_name).write_text("\n".join(lines) + "\n")
     settings = info["settings"]
+    delay = settings.get("delay", DELAY)
+    drift = settings.get("delay_drift", DELAY_DRIFT)
+    level = settings.get("level", 4.0)
     text = [
         f"Generated by: python3 -m model.stimulus {name} {folder}",
         "",
         f"Case {name}: {info['cycles']} converter lines, {info['lines']} fec lines, subcarriers "
         + ", ".join(str(m) for m in settings["subcarriers"]) + " on.",
-        f"Roll-off {ROLL_OFF}, Stokes rotation {ROTATION_DEGREES:g} degrees, link delay {DELAY} to "
-        f"{DELAY + DELAY_DRIFT:g} converter samples (phase drift of subcarrier m: m x {18 * DELAY_DRIFT:g} degrees "
-        f"over the case), noise {NOISE_RMS} LSB rms"
-        + (f", signal {settings['full_scale']} times past the converter's range." if "full_scale" in settings else "."),
+        f"Roll-off {ROLL_OFF}, Stokes rotation {ROTATION_DEGREES:g} degrees, "
+        + (f"link delay {delay} to {delay + drift:g} converter samples (phase drift of subcarrier m: m x "
+           f"{18 * drift:g} degrees over the case)" if drift else f"link delay {delay:g} converter samples")
+        + f", noise {NOISE_RMS} LSB rms"
+        + (f", signal {settings['full_scale']} times past the converter's range." if "full_scale" in settings else "")
+        + (f", inner level {level:g} LSB of envelope at the converter ({level / 4:g} of nominal)." if level != 4.0
+           else "" if "full_scale" in settings else "."),
         f"Latency: {svr_model.latency_cycles(info['result'])} clk_core cycles from the capture of the newest sample to "
         "the fec_clk edge after which the decision is valid.",
         "",
         "meta.hex: adc lines, fec lines, adc line of the newest sample of fec line 0, first fec line from which the",
         "checked lanes decide without error (ffffffff: no such claim), quadrant of lanes 0 to 7, mask of the lanes",
         "whose symbols.hex entries are checked (unused lanes are 0 in symbols.hex and their bit is 0 here).",
-        "",
     ]
+    if info["registers"]:
+        text += [
+            f"Word 13 is the number of lane register writes ({len(info['registers'])}), then three words per write:",
+            "lane, register index, value. They are made after both resets have ended and before the core reset that",
+            "starts the case (the core reset keeps lane registers):",
+        ]
+        text += [f"  lane {lane}, register {address}, value 0x{value:08x}" for lane, address, value in info["registers"]]
+    text += [
+        "",
+        "taps.hex: each lane's tap set once adc.hex has ended and zero input has stopped every update, 8 words",
+        "per lane (lane 0 first), five 12-bit taps a word, unused slots zero. The last tap change is at the clk_core",
+        f"edge {info['settled']} cycles after the capture of the last adc line.",
+    ]
+    if info["saturated"]:
+        text.append("Taps at the 12-bit limit (tap index t = (3 i + j) T + k):")
+        for lane in sorted({entry[0] for entry in info["saturated"]}):
+            text.append(f"  lane {lane}: " + ", ".join(f"tap {t} = {v}" for target, t, v in info["saturated"]
+                                                       if target == lane))
+    text.append("")
     if info["note"]:
         text += [info["note"], ""]
     text += ["Decision errors per lane (fec lines whose 12-bit vector differs from symbols.hex, quadrant applied):"]

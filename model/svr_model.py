@@ -32,9 +32,18 @@ def half_enable_pattern(cycles, early_edge=False):
     return pattern
 
 
-def run(adc, early_edge=False, lanes=range(8)):
+def configure(model, writes):
+    """Lane register writes taken before the core reset that starts a case; the core reset keeps them."""
+    zero = [0j, 0j, 0j]
+    for address, value in writes:
+        model.write_register(address, value)
+        model.step_symbol(zero, zero)
+
+
+def run(adc, early_edge=False, lanes=range(8), registers=()):
     """Runs the chain on converter lines adc[c, component, i].
 
+    registers lists (lane, register, value) writes made before the core reset is released.
     Returns a dict with per clk_half edge lists: 'edge' (clk_core edge number E), 'fec_data' (96-bit),
     'fec_valid' (8 bits), 'newest_line' (ADC line of the newest sample behind that fec_data) and the lanes.
     """
@@ -45,6 +54,7 @@ def run(adc, early_edge=False, lanes=range(8)):
     steps = {}
     for lane in lanes:
         model = Lane()
+        configure(model, [(address, value) for target, address, value in registers if target == lane])
         outputs = model.run_cycles(lane_samples(sc, lane, cycles), pattern)
         models[lane] = model
         steps[lane] = outputs
