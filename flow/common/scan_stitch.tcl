@@ -1,12 +1,9 @@
 # SCAN CHAIN STITCH
-# Runs after the first global placement, on the scan flops that scan_swap.tcl made. A lane has one chain from
-# scan_in to scan_out. The top has eight, chain k from scan_in[k] through an eighth of its own flops into lane k and
-# from lane k's scan_out to scan_out[k]. Each chain visits one clock branch at a time in bands across the flops, and
-# a lockup latch on the launching branch follows every change of branch and ends the level's part of the chain.
-# The chain order is written to chains.txt beside the stage files.
+# Each chain visits one clock branch at a time, so it needs a lockup latch only where the branch changes and where
+# the level's part of the chain ends. The order goes to chains.txt in the stage folder.
 
 proc scan_is_buffer {master} {
-  regexp {^(BUF|HB)[0-9]} [$master getName]
+  regexp {^(BUFx|HB[0-9])} [$master getName]
 }
 
 proc scan_is_inverter {master} {
@@ -59,6 +56,20 @@ proc scan_loads {net} {
   return $loads
 }
 
+# Loads of a net behind buffers and inverters
+proc scan_sinks {net} {
+  set sinks {}
+  foreach iterm [scan_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[scan_is_buffer $master] || [scan_is_inverter $master]} {
+      lappend sinks {*}[scan_sinks [scan_output_net [$iterm getInst]]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
 # Buffers left without a load after a pin is taken off their net
 proc scan_prune {net} {
   foreach iterm [scan_loads $net] {
@@ -95,8 +106,29 @@ proc scan_release {net} {
   odb::dbInst_destroy $inst
 }
 
-# Bands of about two flop pitches, crossed in alternate directions. The band order starts on the side nearest the
-# point where the chain arrives.
+# Port buffer between a scan port's net and the chain, placed at the pin's point of the core's edge
+proc scan_port_buffer {block port name} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect [$port getNet]
+  }
+  return $inner
+}
+
+# Bands about one and a half flop spacings high, crossed in alternate directions. The first band is on the side
+# nearest the point where the chain arrives.
 proc scan_serpentine {flops from} {
   if {[llength $flops] < 2} { return $flops }
   set xs {}
@@ -180,13 +212,8 @@ foreach inst $flops {
   if {![string match *rst_n $source]} continue
   dict set reset_stage $inst 1
   set loads {}
-  foreach iterm [scan_loads [[$inst findITerm QN] getNet]] {
-    set load [$iterm getInst]
-    if {[scan_is_inverter [$load getMaster]] || [scan_is_buffer [$load getMaster]]} {
-      lappend loads {*}[scan_loads [scan_output_net $load]]
-    } elseif {[[$iterm getMTerm] getName] ne "SI"} {
-      lappend loads $iterm
-    }
+  foreach iterm [scan_sinks [[$inst findITerm QN] getNet]] {
+    if {[[$iterm getMTerm] getName] ne "SI"} { lappend loads $iterm }
   }
   if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
   set next [[lindex $loads 0] getInst]
@@ -212,8 +239,8 @@ foreach chain $chains {
 }
 
 # SHARES OF THE TOP
-# Flops are sorted by angle around their centre and cut into equal runs, one for each block. The runs are turned
-# so that each sits as near as it can to the angle of its block's scan input.
+# The top's flops are sorted by angle around their centre and cut into equal runs, one for each lane, turned so
+# that each run lies as near as it can to the angle of its lane's scan input.
 set share [dict create]
 if {[llength $chains] == 1} {
   dict set share 0 $flops
@@ -292,18 +319,15 @@ foreach chain $chains {
   lassign $chain index scan_in scan_out target
   set members [dict get $share $index]
 
-  set head [$scan_in getNet]
-  if {$head eq "NULL"} {
-    set head [odb::dbNet_create $block scan_in_$index]
-    $scan_in connect $head
-  }
+  if {[$scan_in getNet] eq "NULL"} { $scan_in connect [odb::dbNet_create $block [scan_name $scan_in]] }
   if {$target ne ""} {
     [$target findITerm scan_in] disconnect
-    scan_prune $head
+    scan_prune [$scan_in getNet]
   }
-  set pins [$scan_in getBPins]
-  set box [[lindex $pins 0] getBBox]
-  set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set head [scan_port_buffer $block $scan_in scan_port_in_$index]
+  set box [[lindex [$scan_in getBPins] 0] getBBox]
+  set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set here $start
 
   # Branches in the order that keeps the chain short
   set groups [dict create]
@@ -356,7 +380,7 @@ foreach chain $chains {
   set length 0
   set flop_count 0
   set chain_latches 0
-  set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set here $start
 
   foreach group [concat $ordered [list [list boundary {}]]] {
     lassign $group name order
@@ -378,6 +402,7 @@ foreach chain $chains {
       set previous $output
     }
 
+    # The scan flop has only QN, so the data is inverted at every flop of the chain
     foreach inst $order {
       set scan_input [$inst findITerm SI]
       $scan_input disconnect
@@ -395,8 +420,8 @@ foreach chain $chains {
   }
 
   # Chain end: into the block and from its scan output to the port, or straight to the port
-  set tail [$scan_out getNet]
-  scan_release $tail
+  scan_release [$scan_out getNet]
+  set tail [scan_port_buffer $block $scan_out scan_port_out_$index]
   if {$target ne ""} {
     [$target findITerm scan_in] connect $previous
     set lane_out [$target findITerm scan_out]
@@ -427,3 +452,6 @@ foreach inst $flops {
 }
 puts "scan stitch: [llength $flops] scan flops, $latch_count lockup latches, $unstitched unstitched"
 if {$unstitched} { error "scan stitch: $unstitched scan flops are left out of the chains" }
+
+# New latches and buffers join the supply nets by the floorplan's rules
+global_connect
