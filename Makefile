@@ -2,9 +2,10 @@ include tools/flow.mk
 
 $(eval $(call level_flow,svr_lane))
 include tools/top.mk
+include tools/scan.mk
 include tools/fourstate.mk
 
-.PHONY: lane-synth lane-place lane-place-ci lane-eqcheck early-lane lane-picture
+.PHONY: lane-synth lane-place lane-place-ci lane-eqcheck early-lane lane-picture lane-route lane-signoff
 
 lane-synth: svr_lane-synth
 lane-place: svr_lane-place
@@ -12,6 +13,17 @@ lane-place-ci: svr_lane-gpl svr_lane-check
 lane-eqcheck: svr_lane-eqcheck
 early-lane: svr_lane-early
 lane-picture: svr_lane-picture
+lane-route: svr_lane-route
+lane-signoff: svr_lane-signoff
+
+# SIGN-OFF
+# Each level from the RTL to its GDS, the sign-off command, and the project's own checks on the routed netlists.
+.PHONY: signoff lane-routed-checks
+signoff: lane-signoff lane-routed-checks
+
+lane-routed-checks: lane-route
+	$(MAKE) --no-print-directory SCAN_STAGE=6_final scan-lane
+	$(MAKE) --no-print-directory svr_lane_EQ_NETLIST=$(svr_lane_STAGES)/6_final.v svr_lane-eqcheck
 
 # SIZING
 # Trial syntheses of the lane at 2, 3 and 4 taps per path, each from a copy of the package under the build folder.

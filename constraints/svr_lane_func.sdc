@@ -67,3 +67,8 @@ set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+
+# scan_out carries data only in shift mode, where the tester reads it. The chain ends on a lockup latch that opens
+# on the falling clock edge, so it changes half a period after the launching edge and no functional setup budget
+# can apply to it. Its hold check stays.
+set_false_path -setup -to [get_ports scan_out]

@@ -24,8 +24,18 @@ set_load 5 [all_outputs]
 # Half of the shift period is left to the top's chain segments and lockup latches on either side of the lane.
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
-set inputs [all_inputs -no_clocks]
-set_input_delay {*}$scan_outside -max [expr {0.5 * $scan_period}] $inputs
-set_input_delay {*}$scan_outside -min 0 $inputs
-set_output_delay {*}$scan_outside -max [expr {0.5 * $scan_period}] [all_outputs]
-set_output_delay {*}$scan_outside -min 0 [all_outputs]
+set other_inputs [get_ports [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] { get_name $port }] scan_in]]
+set_input_delay {*}$scan_outside -max [expr {0.5 * $scan_period}] $other_inputs
+set_input_delay {*}$scan_outside -min 0 $other_inputs
+set other_outputs [get_ports [lsearch -all -inline -not -exact [lmap port [all_outputs] { get_name $port }] scan_out]]
+set_output_delay {*}$scan_outside -max [expr {0.5 * $scan_period}] $other_outputs
+set_output_delay {*}$scan_outside -min 0 $other_outputs
+
+# Chain ends
+# The top's lockup latch drives scan_in and the lane's own latch drives scan_out. Both open on the falling edge,
+# half a period after the clock, so scan_in arrives within 5 ns and scan_out leaves 3 ns to the top, whose side of
+# that path is one wire to its port.
+set_input_delay {*}$scan_outside -max [expr {0.625 * $scan_period}] [get_ports scan_in]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in]
+set_output_delay {*}$scan_outside -max [expr {0.375 * $scan_period}] [get_ports scan_out]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out]

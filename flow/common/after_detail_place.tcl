@@ -1,2 +1,2 @@
 source [file join [file dirname [info script]] stage.tcl]
-save_stage 3_5_place_dp 1
+save_stage 3_5_place_dp placement

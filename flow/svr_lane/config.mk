@@ -6,9 +6,14 @@ LANE_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 COMMON_DIR := $(abspath $(LANE_DIR)/../common)
 
 # LIBRARIES
-# Setup is judged at the slow corner. LVT is the main flavour, SLVT serves the late paths.
+# Setup is judged at the slow corner. LVT is the main flavour, SLVT serves the late paths. The fast corner is
+# loaded too, so that hold is repaired where sign-off judges it.
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
 
 # FLOORPLAN
 # DIE_AREA and CORE_AREA come from floorplan.py, sized from the synthesized netlist.
@@ -31,3 +36,26 @@ export POST_GLOBAL_PLACE_TCL = $(abspath $(LANE_DIR)/after_global_place.tcl)
 export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/after_detail_place.tcl
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# BUFx12f cells on M4 to M6, within the lane's budgets of 240 ps insertion and 60 ps skew across both
+# branches. Timing repair follows the tree in after_cts.tcl, once the port budgets have been read again against
+# the registers' clock arrival.
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -max_sink_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/after_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+
+# REPAIR
+# Hold inside the lane reads a few picoseconds worse in flat timing of the top, so hold is repaired with that
+# much in hand. Repair changes no threshold flavour, to keep SLVT under its share of the cells.
+export HOLD_SLACK_MARGIN = 10
+export SKIP_VT_SWAP = 1
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/after_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/before_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/after_detail_route.tcl
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/after_final.tcl

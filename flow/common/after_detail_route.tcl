@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] stage.tcl]
+save_stage 5_2_route
