@@ -50,6 +50,7 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-check $(1)-eqcheck $(1)-early $(1)-picture
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-signoff $(1)-picture-routed
 
 $(1)-synth: $$($(1)_NETLIST)
 
@@ -87,19 +88,36 @@ $$($(1)_ROOT)/floorplan.mk: $$($(1)_NETLIST) flow/$(1)/floorplan.py
 # they shape: the floorplan's for the outline, the level's own scripts and config.mk, the placement's for the common
 # placement hooks. Each stamp holds the checksum of what it covers.
 $$($(1)_ROOT)/floorplan.stamp: $$($(1)_ROOT)/floorplan.mk $$(wildcard flow/$(1)/*.tcl) flow/$(1)/config.mk \
-  flow/common/scan_swap.tcl flow/common/after_pdn.tcl
+  flow/common/scan_swap.tcl flow/common/after_pdn.tcl flow/common/wire_rc.tcl
 	cat $$^ | md5sum > $$@.new
 	cmp -s $$@.new $$@ || rm -f $$($(1)_RESULTS)/2_1_floorplan.odb
 	mv $$@.new $$@
 
-$$($(1)_ROOT)/place.stamp: flow/common/stage.tcl flow/common/after_global_place.tcl flow/common/repair_setup.tcl \
-  flow/common/after_detail_place.tcl
+$$($(1)_ROOT)/place.stamp: flow/common/stage.tcl flow/common/after_global_place.tcl flow/common/scan_stitch.tcl \
+  flow/common/repair_setup.tcl flow/common/after_detail_place.tcl
 	cat $$^ | md5sum > $$@.new
 	cmp -s $$@.new $$@ || rm -f $$($(1)_RESULTS)/3_1_place_gp_skip_io.odb
 	mv $$@.new $$@
 
+$$($(1)_ROOT)/cts.stamp: flow/common/after_cts.tcl
+	cat $$^ | md5sum > $$@.new
+	cmp -s $$@.new $$@ || rm -f $$($(1)_RESULTS)/4_1_cts.odb
+	mv $$@.new $$@
+
+$$($(1)_ROOT)/route.stamp: flow/common/after_global_route.tcl flow/common/before_detail_route.tcl \
+  flow/common/after_detail_route.tcl
+	cat $$^ | md5sum > $$@.new
+	cmp -s $$@.new $$@ || rm -f $$($(1)_RESULTS)/5_1_grt.odb
+	mv $$@.new $$@
+
+$$($(1)_ROOT)/finish.stamp: flow/common/after_final.tcl
+	cat $$^ | md5sum > $$@.new
+	cmp -s $$@.new $$@ || rm -f $$($(1)_WORK)/logs/asap7/$(1)/base/6_report.log
+	mv $$@.new $$@
+
 $(1)_INPUTS = $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc $$($(1)_ROOT)/floorplan.stamp \
   $$($(1)_ROOT)/place.stamp
+$(1)_LATER = $$($(1)_ROOT)/cts.stamp $$($(1)_ROOT)/route.stamp $$($(1)_ROOT)/finish.stamp
 
 $(1)-floorplan: $$($(1)_INPUTS)
 	mkdir -p $$($(1)_STAGES)
@@ -112,6 +130,27 @@ $(1)-gpl: $$($(1)_INPUTS)
 $(1)-place: $$($(1)_INPUTS)
 	mkdir -p $$($(1)_STAGES)
 	$$($(1)_ORFS) place
+
+# CLOCK TREE AND ROUTING
+# Each stage leaves its DEF, netlist and timing summary in the stage folder. Global routing is the place to judge
+# a change: detailed routing follows only when it is clean. The route target ends with the GDS.
+$(1)-cts: $$($(1)_INPUTS) $$($(1)_LATER)
+	mkdir -p $$($(1)_STAGES)
+	$$($(1)_ORFS) cts
+
+$(1)-grt: $$($(1)_INPUTS) $$($(1)_LATER)
+	mkdir -p $$($(1)_STAGES)
+	$$($(1)_ORFS) $$($(1)_RESULTS)/5_1_grt.odb
+
+$(1)-route: $$($(1)_INPUTS) $$($(1)_LATER)
+	mkdir -p $$($(1)_STAGES)
+	$$($(1)_ORFS) finish
+	cmp -s $$($(1)_RESULTS)/6_final.gds $$($(1)_STAGES)/6_final.gds || cp $$($(1)_RESULTS)/6_final.gds $$($(1)_STAGES)/
+
+# FULL SIGN-OFF
+SIGNOFF_JOBS ?= $$(THREADS)
+$(1)-signoff: $(1)-route
+	$$(SIGNOFF) run signoff/$(1).toml -D build=$$(BUILD_DIR) -j $$(SIGNOFF_JOBS) --out $$($(1)_ROOT)/signoff
 
 # PLACED CHECK
 # Fails on an unconstrained endpoint, an illegal macro or an unconnected supply (flow/common/check_placed.tcl), and on
@@ -130,12 +169,16 @@ $(1)-orfs-%: $$($(1)_INPUTS)
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its
 # inputs one level below. Scan flops are compared with scan_en held low, and the scan outputs, which only the
-# stitched netlist drives, are taken off both sides.
+# stitched netlist drives, are taken off both sides. The chain's lockup latches have no partner in the reference,
+# so they are taken out of the netlist's copy. The placed netlist is the default; the routed one is
+# $(1)_EQ_NETLIST=$$($(1)_STAGES)/6_final.v.
 $(1)_EQ := $$($(1)_ROOT)/eqcheck
 $(1)_SCAN_OUTPUTS ?= scan_out
-$(1)-eqcheck: $$($(1)_STAGES)/3_3_place_gp.v
+$(1)_SCAN_LATCHES ?= scan_lockup
+$(1)_EQ_NETLIST ?= $$($(1)_STAGES)/3_3_place_gp.v
+$(1)-eqcheck: $$($(1)_EQ_NETLIST)
 	rm -rf $$($(1)_EQ) && mkdir -p $$($(1)_EQ)/in
-	$$(PYTHON) tools/drop_ports.py $$< $$($(1)_EQ)/in/net.v $$($(1)_SCAN_OUTPUTS)
+	$$(PYTHON) tools/drop_ports.py $$< $$($(1)_EQ)/in/net.v $$($(1)_SCAN_OUTPUTS) --latches $$($(1)_SCAN_LATCHES)
 	cp -r $$($(1)_SYNTH)/stages $$($(1)_EQ)/in/stages
 	$$(SYNTHESIS) ref --top $$($(1)_TOP) $$(addprefix --lib ,$$(slow_libs)) $$(addprefix --remove-port ,$$($(1)_SCAN_OUTPUTS)) \
 	  --findings $$($(1)_EQ)/in/ref.findings -o $$($(1)_EQ)/in/ref.v $$($(1)_FILES) 2> $$($(1)_EQ)/ref.log
@@ -156,6 +199,13 @@ $(1)-picture: $$($(1)_STAGES)/3_5_place_dp.def
 	  $$(VIEWER) -exit -no_init flow/common/picture.tcl > $$($(1)_ROOT)/picture.log 2>&1
 	$$(IMAGE) $$($(1)_ROOT)/placed.png -colors 16 doc/figures/$(1)_placed.png
 
+$(1)-picture-routed: $$($(1)_STAGES)/6_final.def
+	mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_LEFS="$$(CELL_LEFS)" PICTURE_OUT=$$($(1)_ROOT)/routed.png \
+	  $$(VIEWER) -exit -no_init flow/common/picture.tcl > $$($(1)_ROOT)/picture.log 2>&1
+	$$(IMAGE) $$($(1)_ROOT)/routed.png -colors 16 doc/figures/$(1)_routed.png
+
 $$($(1)_STAGES)/3_3_place_gp.def $$($(1)_STAGES)/3_3_place_gp.v: | $(1)-gpl
 $$($(1)_STAGES)/3_5_place_dp.def: | $(1)-place
+$$($(1)_STAGES)/6_final.def: | $(1)-route
 endef
