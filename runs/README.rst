@@ -1,0 +1,90 @@
+Runs
+====
+
+Every run of the flow that decided something, failed ones included. Slack is in ps at SS with 5% OCV and the
+specification's uncertainties; hold is the worst at FF. Area is standard-cell area without fill, taps or macros.
+A dash means the stage was not reached or the figure does not apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 9 9 7 8 9 7 15
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS clk_core
+     - WNS clk_half
+     - TNS
+     - Hold (FF)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - L-T3
+     - svr_lane
+     - detailed placement
+     - +61.6
+     - +116.8
+     - 0
+     - -
+     - -
+     - -
+     - 30,816 cells
+   * - L-P1
+     - svr_lane
+     - detailed placement
+     - +42.6
+     - +83.2
+     - 0
+     - -
+     - -
+     - -
+     - 3,176.0
+   * - L-R1
+     - svr_lane
+     - final (routed, extracted)
+     - +69.1
+     - +72.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,237.4
+   * - L-R2
+     - svr_lane
+     - final (routed, extracted)
+     - +76.5
+     - +112.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,301.5
+   * - L-S1
+     - svr_lane
+     - sign-off on L-R1 (failed: structure)
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 3,237.4
+   * - L-S4
+     - svr_lane
+     - sign-off on L-R2 (open: gatesim, record)
+     - +80.4
+     - (one figure for both clocks)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,301.5
+
+Records of the runs above:
+
+.. toctree::
+   :maxdepth: 1
+
+   lane_sizing
+   lane_route
+   lane_signoff
