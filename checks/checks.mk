@@ -1,0 +1,89 @@
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# Hold-buffer and SLVT shares, clock insertion and skew at registers, flat timing across the hierarchy, the report
+# figures of each level and the LMS loop delay. Included after tools/flow.mk and tools/top.mk, and ahead of
+# tools/checks.mk, which runs the timer and the simulator on what is named here.
+TARGETS_DIR ?= $(BUILD_DIR)/targets
+
+# Routed databases of both levels. Each can be set on make's command line, for example to a placed top.
+TARGETS_LANE_DEF ?= $(svr_lane_STAGES)/6_final.def
+TARGETS_LANE_NETLIST ?= $(svr_lane_STAGES)/6_final.v
+TARGETS_LANE_SPEF ?= $(svr_lane_STAGES)/6_final.spef
+TARGETS_LANE_LOGS ?= $(filter-out %.tmp.log,$(wildcard $(svr_lane_WORK)/logs/asap7/svr_lane/base/*.log))
+TARGETS_TOP_DEF ?= $(svr_STAGES)/6_final.def
+TARGETS_TOP_NETLIST ?= $(svr_STAGES)/6_final.v
+TARGETS_TOP_SPEF ?= $(svr_STAGES)/6_final.spef
+TARGETS_TOP_LOGS ?= $(filter-out %.tmp.log,$(wildcard $(svr_WORK)/logs/asap7/svr/base/*.log))
+TARGETS_LANE_COPIES := 8
+
+# LEVELS
+# Each level is timed from its own netlist and parasitics. The top is timed flat: the lane's netlist is read with
+# it and the lane's parasitics go under every copy.
+targets_lefs_svr_lane = $(CELL_LEFS)
+targets_lefs_svr = $(CELL_LEFS) $(SRAM_LEF)
+targets_netlists_svr_lane = $(TARGETS_LANE_NETLIST)
+targets_netlists_svr = $(TARGETS_LANE_NETLIST) $(TARGETS_TOP_NETLIST)
+targets_spef_svr_lane = $(TARGETS_LANE_SPEF)
+targets_spef_svr = $(TARGETS_TOP_SPEF)
+targets_block_svr_lane =
+targets_block_svr = svr_lane
+targets_macro_libs_svr_lane =
+targets_macro_libs_svr = $(SRAM_LIB)
+targets_cell_lefs_svr_lane = $(CELL_LEFS)
+targets_cell_lefs_svr = $(CELL_LEFS) $(SRAM_LEF) $(SVR_LANE_LEF)
+targets_def_svr_lane = $(TARGETS_LANE_DEF)
+targets_def_svr = $(TARGETS_TOP_DEF)
+targets_logs_svr_lane = $(TARGETS_LANE_LOGS)
+targets_logs_svr = $(TARGETS_TOP_LOGS)
+targets_inputs_svr_lane = $(TARGETS_LANE_NETLIST) $(TARGETS_LANE_SPEF)
+targets_inputs_svr = $(TARGETS_LANE_NETLIST) $(TARGETS_LANE_SPEF) $(TARGETS_TOP_NETLIST) $(TARGETS_TOP_SPEF)
+
+# The kit's cells of both flavours at one corner. The tap bank has a typical view only, which every corner takes.
+targets_corner_libs = $(foreach f,$(FLAVOURS),$(foreach g,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(g)_$(f)VT_$(1)_nldm_2*.lib*)))
+
+TARGETS_CORNERS := SS TT FF
+TARGETS_MODES := func shift
+targets_timing_files = $(foreach mode,$(TARGETS_MODES),$(foreach corner,$(TARGETS_CORNERS),$(TARGETS_DIR)/$(1)/timing_$(mode)_$(corner).txt))
+
+.PHONY: targets targets-lane targets-top targets-flat targets-figures targets-selftest FORCE
+FORCE:
+
+targets: targets-lane targets-top targets-figures
+targets-lane: targets-cells-svr_lane targets-clocks-svr_lane targets-lms-loop
+targets-top: targets-cells-svr targets-clocks-svr targets-flat
+
+# HOLD BUFFERS AND SLVT
+# The figures are kept whether or not the shares pass, for the report table; only a layout that can't be read
+# leaves no figures.
+targets-cells-%:
+	mkdir -p $(TARGETS_DIR)/$*
+	$(PYTHON) checks/cell_share.py --level $* --def $(targets_def_$*) --lef $(targets_cell_lefs_$*) \
+	  --log $(targets_logs_$*) --json $(TARGETS_DIR)/$*/cells.json
+
+$(TARGETS_DIR)/%/cells.json: FORCE
+	mkdir -p $(@D)
+	$(PYTHON) checks/cell_share.py --level $* --def $(targets_def_$*) --lef $(targets_cell_lefs_$*) \
+	  --log $(targets_logs_$*) --json $@.tmp > /dev/null || true
+	mv $@.tmp $@
+
+# CLOCK INSERTION AND SKEW
+# Measured at the slow corner in the functional mode, with propagated clocks on the extracted wires.
+targets-clocks-%: $(TARGETS_DIR)/%/clock_SS.txt
+	$(PYTHON) checks/clock_targets.py $<
+
+# FLAT TIMING
+# Setup and hold of the whole hierarchy in both modes at the slow and the fast corner. Negative slack fails.
+targets-flat: $(foreach mode,$(TARGETS_MODES),$(foreach corner,SS FF,$(TARGETS_DIR)/svr/timing_$(mode)_$(corner).txt))
+	$(PYTHON) checks/timing_targets.py --blocks $(TARGETS_LANE_COPIES) $^
+
+# REPORT FIGURES
+# Hold-buffer share and hold slack of the four path groups at SS, TT and FF, for each level.
+targets-figures: $(TARGETS_DIR)/svr_lane/cells.json $(TARGETS_DIR)/svr/cells.json $(call targets_timing_files,svr_lane) \
+  $(call targets_timing_files,svr)
+	$(PYTHON) checks/figures.py --out $(TARGETS_DIR)/figures.rst \
+	  --level svr_lane $(TARGETS_DIR)/svr_lane/cells.json $(TARGETS_DIR)/svr_lane \
+	  --level svr $(TARGETS_DIR)/svr/cells.json $(TARGETS_DIR)/svr
+
+# SELF-TEST
+# Each judge is seen to fail on the bad inputs in tests/cases/targets_*, and the LMS harness on a late loop.
+targets-selftest: targets-selftest-lms targets-selftest-timer
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) -m pytest -q checks/test_targets.py
