@@ -1,0 +1,75 @@
+export PLATFORM = asap7
+export DESIGN_NAME = svr
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(abspath constraints/svr_flow.sdc)
+TOP_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+COMMON_DIR := $(abspath $(TOP_DIR)/../common)
+
+# LIBRARIES
+# Setup is judged at the slow corner. LVT is the main flavour; SLVT serves repair. The lanes come as
+# abstracts of the routed lane and the tap banks as the kit's macro. The fast corner is loaded too, with the
+# lane's fast view, so that hold is repaired where sign-off judges it.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(SVR_LANE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(SVR_LANE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(dir $(SVR_LANE_LIB))svr_lane_FF.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
+
+# FLOORPLAN
+# DIE_AREA and CORE_AREA come from floorplan.py, which also writes the slots and blockages beside them.
+include $(FLOORPLAN_MK)
+export SVR_FLOORPLAN_TCL = $(FLOORPLAN_MK:.mk=.tcl)
+export IO_CONSTRAINTS = $(abspath $(TOP_DIR)/pins.tcl)
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(abspath $(TOP_DIR)/macros.tcl)
+export TAPCELL_TCL = $(abspath $(TOP_DIR)/tapcell.tcl)
+export PDN_TCL = $(abspath $(TOP_DIR)/pdn.tcl)
+export POST_PDN_TCL = $(COMMON_DIR)/after_pdn.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/after_global_place.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(abspath $(TOP_DIR)/repair_placed.tcl)
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# BUFx12f cells, as in the lane. The tree builder balances the top's registers against the lanes' clock pins
+# with the insertion that the lane's views carry. The tap banks' clock pins are taken off before the tree and
+# hung on it afterwards, ahead of the registers that drive them (before_cts.tcl, after_cts.tcl).
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -max_sink_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(abspath $(TOP_DIR)/before_cts.tcl)
+export POST_CTS_TCL = $(abspath $(TOP_DIR)/after_cts.tcl)
+export LEVEL_SDC = $(SDC_FILE)
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 10
+export SKIP_VT_SWAP = 1
+
+# ROUTING
+# Signals stay on M2 to M7; M8 and M9 carry the supply from the bumps. Repair after global routing is left out:
+# it buffered 11,900 nets that pass over the lanes, and the router then found no room round the tap banks
+# (GRT-0232). Slew and timing are repaired after the tree and judged on the extracted layout.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/after_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/before_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/after_detail_route.tcl
+
+# FINISH
+# The platform gives M8 and M9 no resistance, which stops the final drop analysis, so they take the
+# extraction rules' values first. The tap banks have no layout, and the lanes come from their own GDS.
+export PRE_FINAL_REPORT_TCL = $(abspath $(TOP_DIR)/before_final.tcl)
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/after_final.tcl
+export ADDITIONAL_GDS = $(SVR_LANE_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,38 @@
+# SLOTS FROM THE GENERATED FLOORPLAN
+source $::env(SVR_FLOORPLAN_TCL)
+set block [ord::get_db_block]
+set unit [[$block getDb] getDbuPerMicron]
+
+proc instances_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend found [$inst getName] }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc place_in_slots {names slots} {
+  if {[llength $names] != [llength $slots]} {
+    error "[llength $names] macros for [llength $slots] slots"
+  }
+  foreach name $names slot $slots {
+    lassign $slot x y orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  }
+}
+
+# LANES
+# Lane k takes slot k, counted row by row from the north-west corner.
+place_in_slots [instances_of $block svr_lane] $svr_lane_slots
+
+# TAP BANKS
+# Bank k takes slot k from the west end of the hub's north edge.
+place_in_slots [instances_of $block fakeregfile_64x64] $svr_sram_slots
+
+# PLACEMENT BLOCKAGES
+# The top's logic stays in the hub and the channels around it, as floorplan.py derives.
+foreach box $svr_blockages {
+  lassign [lmap value $box { expr {round($value * $unit)} }] x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}

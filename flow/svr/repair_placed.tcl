@@ -1,0 +1,13 @@
+# SETUP REPAIR AFTER LEGALIZATION
+# Legalization moves cells off the global placement, and a few long nets from the hub's adder trees come out of it
+# over the slew limit. One more round of design and setup repair on the legal placement mends them, and the
+# changed cells are legalized again.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] ../common/after_detail_place.tcl]

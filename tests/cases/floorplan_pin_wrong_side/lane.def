@@ -1,0 +1,99 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN svr_lane ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 30240 20160 ) ;
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 1080 1620 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 1080 1890 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_4 asap7sc7p5t 1080 2160 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_5 asap7sc7p5t 1080 2430 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_6 asap7sc7p5t 1080 2700 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_7 asap7sc7p5t 1080 2970 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_8 asap7sc7p5t 1080 3240 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_9 asap7sc7p5t 1080 3510 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_10 asap7sc7p5t 1080 3780 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_11 asap7sc7p5t 1080 4050 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_12 asap7sc7p5t 1080 4320 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_13 asap7sc7p5t 1080 4590 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_14 asap7sc7p5t 1080 4860 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_15 asap7sc7p5t 1080 5130 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_16 asap7sc7p5t 1080 5400 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_17 asap7sc7p5t 1080 5670 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_18 asap7sc7p5t 1080 5940 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_19 asap7sc7p5t 1080 6210 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_20 asap7sc7p5t 1080 6480 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_21 asap7sc7p5t 1080 6750 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_22 asap7sc7p5t 1080 7020 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_23 asap7sc7p5t 1080 7290 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_24 asap7sc7p5t 1080 7560 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_25 asap7sc7p5t 1080 7830 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_26 asap7sc7p5t 1080 8100 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_27 asap7sc7p5t 1080 8370 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_28 asap7sc7p5t 1080 8640 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_29 asap7sc7p5t 1080 8910 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_30 asap7sc7p5t 1080 9180 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_31 asap7sc7p5t 1080 9450 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_32 asap7sc7p5t 1080 9720 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_33 asap7sc7p5t 1080 9990 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_34 asap7sc7p5t 1080 10260 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_35 asap7sc7p5t 1080 10530 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_36 asap7sc7p5t 1080 10800 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_37 asap7sc7p5t 1080 11070 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_38 asap7sc7p5t 1080 11340 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_39 asap7sc7p5t 1080 11610 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_40 asap7sc7p5t 1080 11880 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_41 asap7sc7p5t 1080 12150 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_42 asap7sc7p5t 1080 12420 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_43 asap7sc7p5t 1080 12690 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_44 asap7sc7p5t 1080 12960 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_45 asap7sc7p5t 1080 13230 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_46 asap7sc7p5t 1080 13500 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_47 asap7sc7p5t 1080 13770 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_48 asap7sc7p5t 1080 14040 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_49 asap7sc7p5t 1080 14310 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_50 asap7sc7p5t 1080 14580 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_51 asap7sc7p5t 1080 14850 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_52 asap7sc7p5t 1080 15120 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_53 asap7sc7p5t 1080 15390 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_54 asap7sc7p5t 1080 15660 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_55 asap7sc7p5t 1080 15930 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_56 asap7sc7p5t 1080 16200 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_57 asap7sc7p5t 1080 16470 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_58 asap7sc7p5t 1080 16740 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_59 asap7sc7p5t 1080 17010 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_60 asap7sc7p5t 1080 17280 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_61 asap7sc7p5t 1080 17550 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_62 asap7sc7p5t 1080 17820 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_63 asap7sc7p5t 1080 18090 FS DO 520 BY 1 STEP 54 0 ;
+ROW ROW_64 asap7sc7p5t 1080 18360 N DO 520 BY 1 STEP 54 0 ;
+ROW ROW_65 asap7sc7p5t 1080 18630 FS DO 520 BY 1 STEP 54 0 ;
+COMPONENTS 2 ;
+    - u_input.sample_q\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 5022 5130 ) N ;
+    - u_output.dec_q\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 20034 5130 ) N ;
+END COMPONENTS
+PINS 7 ;
+    - sc_data[0] + NET sc_data[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 10020 ) N ;
+    - dec_data[0] + NET dec_data[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 5004 ) N ;
+    - dec_valid + NET dec_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 30240 10020 ) N ;
+    - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 15012 20160 ) N ;
+    - tap_load_valid + NET tap_load_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 10020 20160 ) N ;
+    - scan_in + NET scan_in + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 10020 0 ) N ;
+    - scan_out + NET scan_out + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 20028 0 ) N ;
+END PINS
+NETS 4 ;
+    - sc_data\[0\] ( PIN sc_data[0] ) ( u_input.sample_q\[0\]$_DFF_P_ D ) + USE SIGNAL ;
+    - q0 ( u_input.sample_q\[0\]$_DFF_P_ QN ) ( u_input.sample_q\[0\]$_DFF_P_ SI ) + USE SIGNAL ;
+    - q1 ( u_output.dec_q\[0\]$_DFF_P_ QN ) ( u_output.dec_q\[0\]$_DFF_P_ SI ) ( PIN dec_data[0] ) + USE SIGNAL ;
+    - clk_core ( PIN clk_core ) ( u_input.sample_q\[0\]$_DFF_P_ CLK ) ( u_output.dec_q\[0\]$_DFF_P_ CLK ) + USE SIGNAL ;
+END NETS
+END DESIGN
