@@ -4,6 +4,8 @@ $(eval $(call level_flow,svr_lane))
 include tools/top.mk
 include tools/scan.mk
 include tools/fourstate.mk
+include checks/checks.mk
+include tools/checks.mk
 
 .PHONY: lane-synth lane-place lane-place-ci lane-eqcheck early-lane lane-picture lane-route lane-signoff
 
@@ -18,8 +20,13 @@ lane-signoff: svr_lane-signoff
 
 # SIGN-OFF
 # Each level from the RTL to its GDS, the sign-off command, and the project's own checks on the routed netlists.
-.PHONY: signoff lane-routed-checks
-signoff: lane-signoff lane-routed-checks
+.PHONY: signoff lane-routed-checks top-route top-signoff
+signoff: lane-signoff lane-routed-checks top-signoff
+
+# The top's check of its levels reads the lane's run, so the lane is signed off first.
+top-route: svr-route
+top-signoff: lane-signoff
+	$(MAKE) --no-print-directory svr-signoff
 
 lane-routed-checks: lane-route
 	$(MAKE) --no-print-directory SCAN_STAGE=6_final scan-lane
@@ -36,3 +43,26 @@ lane-taps-%:
 	grep -q 'TAPS_PER_PATH = $*;' $(BUILD_DIR)/taps$*/rtl/svr_pkg.sv
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR)/taps$* \
 	  svr_lane_FILES="$(patsubst rtl/svr_pkg.sv,$(BUILD_DIR)/taps$*/rtl/svr_pkg.sv,$(svr_lane_FILES))" svr_lane-synth
+
+# CONTINUOUS INTEGRATION
+# The checks of every landing, from a clean checkout: model tests, four-state reset check, bench, coverage and mutants at
+# both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the early
+# sign-off run of each level, the scan shift simulation of the placed lane, and the project's checks on bad inputs.
+.PHONY: ci ci-model ci-bench ci-lane ci-early
+ci: ci-model fourstate targets-lms-loop targets-selftest ci-bench ci-lane ci-early
+
+ci-model:
+	$(PYTHON) -m pytest -q model/tests
+
+ci-bench:
+	$(SIGNOFF) run signoff/svr_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/svr_lane -j $(THREADS)
+	$(SIGNOFF) run signoff/svr.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/svr -j $(THREADS)
+
+ci-lane: lane-place-ci
+	$(MAKE) --no-print-directory svr_lane_EQ_NETLIST=$(svr_lane_STAGES)/3_3_place_gp.v svr_lane-eqcheck
+	$(MAKE) --no-print-directory SCAN_STAGE=3_3_place_gp scan-lane scan-selftest
+	$(MAKE) --no-print-directory FLOORPLAN_CHECK_STAGE=3_3_place_gp check-floorplan-lane check-floorplan-selftest
+
+ci-early: ci-lane
+	$(MAKE) --no-print-directory early-lane
+	$(MAKE) --no-print-directory svr-early-ci
