@@ -1231,11 +1231,13 @@ Open items
   most of it the channelizer (about 8,900 of its 10,470 registers). The total at
   T = 2 is about 234,000 to 253,000 placed cells against the requirement's
   242,000.
-* The top's first clock tree misses the clock budgets. On the routed top,
-  measured as described under `Clock budgets`_, the insertion is 863.5 ps
-  (limit 595 ps), the top's path to the lane clock pins 691 ps (budget 300 ps),
-  the flat skew 417.6 ps (limit 100 ps), the top balance -122.8 ps (within
-  20 ps) and the tap-bank lead -171 to +217 ps (60 +- 20 ps). Flat timing of
-  that run has setup and hold misses in both modes. The top's hold-buffer share
-  (2.28%) and SLVT share (4.5%) are within their limits. Closing the top's
-  clock tree is the next work.
+* The top's clock tree misses its budgets. On the latest routed top (SS,
+  extracted, without derates) the path to the lane clock pins is 263.6 to
+  370.0 ps against 300 ps, missed at the west lanes 0, 3 and 5, the skew
+  through the hierarchy is about 123 ps against 100 ps, the top's registers sit
+  -48 to +58 ps from the lanes' against 20 ps, and most tap-bank clock pins are
+  not 60 ps ahead of their drivers. The west lanes are fed across the placement
+  blockage west of the hub, where no clock buffer may stand. A buffer site in
+  that channel and leaf-level joins of the tap-bank clocks are the next work.
+  The top's hold-buffer share (2.28%) and SLVT share (4.5%) are within their
+  limits.
