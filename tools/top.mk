@@ -3,6 +3,7 @@
 # and every tap bank as the kit's macro. Included by the Makefile after tools/flow.mk.
 LANE_DEF ?= $(svr_lane_STAGES)/6_final.def
 LANE_SPEF ?= $(LANE_DEF:.def=.spef)
+LANE_ABSTRACT_TCL ?= flow/svr/lane_abstract.tcl
 export SVR_LANE_GDS ?= $(abspath $(LANE_DEF:.def=.gds))
 LANE_ABSTRACT := $(abspath $(BUILD_DIR)/svr/lane_abstract)
 export SVR_LANE_LEF ?= $(LANE_ABSTRACT)/svr_lane.lef
@@ -32,10 +33,10 @@ $(LANE_ABSTRACT)/svr_lane.sdc: constraints/svr_lane_func.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(LANE_ABSTRACT)/svr_lane_%.lib: $(LANE_DEF) $(LANE_SPEF) $(LANE_ABSTRACT)/svr_lane.sdc flow/svr/lane_abstract.tcl
+$(LANE_ABSTRACT)/svr_lane_%.lib: $(LANE_DEF) $(LANE_SPEF) $(LANE_ABSTRACT)/svr_lane.sdc $(LANE_ABSTRACT_TCL)
 	ABSTRACT_DEF=$< ABSTRACT_SPEF=$(LANE_SPEF) ABSTRACT_SDC=$(LANE_ABSTRACT)/svr_lane.sdc ABSTRACT_LEFS="$(CELL_LEFS)" \
 	ABSTRACT_LIBS="$(call abstract_libs,$*)" ABSTRACT_CORNER=$* ABSTRACT_DIR=$(LANE_ABSTRACT) \
-	$(ROUTER) -exit -threads $(THREADS) flow/svr/lane_abstract.tcl > $(LANE_ABSTRACT)/abstract_$*.log 2>&1 \
+	ABSTRACT_RC=$(PLATFORM_DIR)/setRC.tcl $(ROUTER) -exit -threads $(THREADS) $(LANE_ABSTRACT_TCL) > $(LANE_ABSTRACT)/abstract_$*.log 2>&1 \
 	  || { tail -20 $(LANE_ABSTRACT)/abstract_$*.log; exit 1; }
 
 $(LANE_ABSTRACT)/svr_lane.lef: $(LANE_ABSTRACT)/svr_lane_SS.lib
@@ -76,3 +77,12 @@ svr-report: $(svr_STAGES)/3_5_place_dp.def
 	grep -A3 '^worst slack\|^tns' $(svr_ROOT)/reports/place.txt
 
 include flow/svr/check.mk
+
+# EARLY SIGN-OFF IN CI
+# CI places the lane through global placement only; the top's early run then reads the top's synthesized netlist
+# with the lane's views written from that placement.
+.PHONY: svr-early-ci
+svr-early-ci:
+	$(MAKE) --no-print-directory LANE_DEF=$(svr_lane_STAGES)/3_3_place_gp.def LANE_SPEF=$(svr_lane_STAGES)/3_3_place_gp.def \
+	  LANE_ABSTRACT_TCL=flow/svr/lane_abstract_placed.tcl svr-abstract svr-synth
+	$(SIGNOFF) run signoff/svr.toml -D build=$(BUILD_DIR) --early $(svr_NETLIST) --out $(svr_ROOT)/signoff-early-ci
