@@ -62,7 +62,7 @@ export SKIP_VT_SWAP = 1
 # it buffered 11,900 nets that pass over the lanes, and the router then found no room round the tap banks
 # (GRT-0232). Slew and timing are repaired after the tree and judged on the extracted layout.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/after_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(abspath $(TOP_DIR)/after_global_route.tcl)
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/before_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/after_detail_route.tcl
 
