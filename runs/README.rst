@@ -79,6 +79,36 @@ A dash means the stage was not reached or the figure does not apply.
      - 0
      - 0
      - 3,301.5
+   * - L-S5
+     - svr_lane
+     - sign-off on L-R2 (SIGNOFF PASS)
+     - +80.4
+     - (one figure for both clocks)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,301.5
+   * - T-3b
+     - svr
+     - final (routed, extracted)
+     - +221.7
+     - +380.1
+     - 0
+     - -8.3
+     - 0
+     - 0
+     - 55,035.6 (with macros)
+   * - T-4
+     - svr
+     - final (routed, extracted)
+     - +221.2
+     - +378.0
+     - 0
+     - -2.2
+     - 0
+     - 0
+     - 55,170.0 (with macros)
 
 Records of the runs above:
 
@@ -88,3 +118,5 @@ Records of the runs above:
    lane_sizing
    lane_route
    lane_signoff
+   top_route
+   top_targets

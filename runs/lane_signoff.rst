@@ -54,3 +54,19 @@ netlists. The RTL failed the same way, so this was no layout fault: the bench ma
 ``fec_clk`` sample before it asserted a core reset, and with some AXI handshake delays it judged one decision of
 the old stream. The bench now marks them after the reset; the twelve runs then passed 252 of 252 random starts.
 ``record`` failed because ``runs/signoff.csv`` had no row yet.
+
+Run L-S5 judged the same routed lane (L-R2) with the bench's fix and the recorded figures, and passed::
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS svr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The DRC deck ran on 36 of the die's 70 windows (the command's sample for a die of this size), and 12,171 markers
+lie in 12 rules that stock blocks break too, which the command does not judge.
