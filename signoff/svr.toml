@@ -158,10 +158,12 @@ reason = "the lane ties these register-read and tap-word bits to zero, so its ti
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "svr_lane/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement"
+reason = """scan flops replace the plain flops after the floorplan and are stitched after global placement; each
+chain passes the top's flops before it enters a lane, so the lane's scan_in is rewired, and with scan_en low it
+has no effect"""
 
 [[allow]]
 what = "latch"
