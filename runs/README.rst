@@ -110,6 +110,17 @@ A dash means the stage was not reached or the figure does not apply.
      - 0
      - 55,170.0 (with macros)
 
+   * - T-S1
+     - svr
+     - sign-off on T-4, DRC deck left out (fail: slack, ir, record)
+     - +34.7 (one figure for both clocks)
+     -
+     - -
+     - -5.1 (func), -23.4 (shift)
+     - 0
+     - not run
+     - 56,252 cells
+
 Records of the runs above:
 
 .. toctree::
@@ -120,3 +131,4 @@ Records of the runs above:
    lane_signoff
    top_route
    top_targets
+   top_signoff
