@@ -112,13 +112,13 @@ A dash means the stage was not reached or the figure does not apply.
 
    * - T-S1
      - svr
-     - sign-off on T-4, DRC deck left out (fail: slack, ir, record)
+     - sign-off on T-4, DRC deck run alone (fail: slack, ir, record)
      - +34.7 (one figure for both clocks)
      -
      - -
      - -5.1 (func), -23.4 (shift)
      - 0
-     - not run
+     - 0 judged
      - 56,252 cells
 
 Records of the runs above:
