@@ -209,3 +209,15 @@ $$($(1)_STAGES)/3_3_place_gp.def $$($(1)_STAGES)/3_3_place_gp.v: | $(1)-gpl
 $$($(1)_STAGES)/3_5_place_dp.def: | $(1)-place
 $$($(1)_STAGES)/6_final.def: | $(1)-route
 endef
+
+# INSTALLED TOOLS
+# The synthesis, layout, simulation, equivalence and sign-off tools come with the machine image and have no package,
+# so CI checks for them before the first target that needs them.
+.PHONY: tools-present
+tools-present:
+	@missing=0; \
+	for tool in $(SIGNOFF) $(SYNTHESIS) laypnr poppy $(EQUIVALENCE) $(VIEWER) verilator; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; \
+	test -d $(PLATFORM_DIR) || { echo "missing ASAP7 platform: $(PLATFORM_DIR)"; missing=1; }; \
+	test $$missing -eq 0 && echo "tools present"
