@@ -2,6 +2,7 @@ include tools/flow.mk
 
 $(eval $(call level_flow,svr_lane))
 include tools/top.mk
+include tools/views.mk
 include tools/scan.mk
 include tools/fourstate.mk
 include checks/checks.mk

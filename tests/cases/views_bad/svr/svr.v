@@ -1,0 +1,3 @@
+module svr (clk_core);
+  input clk_core;
+endmodule
