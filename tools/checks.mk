@@ -91,3 +91,25 @@ $(TARGETS_DIR)/svr/estimated_%.spef: $(svr_RESULTS)/%.odb checks/estimated_paras
 	TIMING_ESTIMATE=$(call targets_estimate,$*) PLATFORM_DIR=$(PLATFORM_DIR) TIMING_WIRE_RC=flow/common/wire_rc.tcl \
 	$(TIMER) -exit -threads $(THREADS) checks/estimated_parasitics.tcl > $(@D)/estimated_$*.log 2>&1 \
 	  || { tail -20 $(@D)/estimated_$*.log; exit 1; }
+
+# HOLD REPORT
+# hold_session: $(1) level. One router session for each mode and corner of the level, with its sign-off SDC,
+# propagated clocks and extracted parasitics, and the macros' views of that corner.
+define hold_session
+.PRECIOUS: $$(HOLD_REPORT_DIR)/$(1)/hold_%.txt
+
+$$(HOLD_REPORT_DIR)/$(1)/hold_%.txt: $$(hold_inputs_$(1)) checks/hold_report.tcl checks/load_design.tcl \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+	mkdir -p $$(@D)
+	TIMING_LEVEL=$(1) TIMING_MODE=$$(call targets_mode,$$*) TIMING_CORNER=$$(call targets_corner,$$*) TIMING_TOP=$(1) \
+	TIMING_LEFS="$$(hold_lefs_$(1))" \
+	TIMING_LIBS="$$(call targets_corner_libs,$$(call targets_corner,$$*)) $$(call hold_macro_libs_$(1),$$(call targets_corner,$$*))" \
+	TIMING_NETLISTS="$$(hold_netlists_$(1))" TIMING_SPEF=$$(hold_spef_$(1)) TIMING_BLOCK= \
+	TIMING_SDC=constraints/$(1)_$$(call targets_mode,$$*).sdc HOLD_RESULTS=$$@.tmp HOLD_PATHS=$$(@D)/paths_$$*.txt \
+	$$(TIMER) -exit -threads $$(THREADS) checks/hold_report.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -20 $$(basename $$@).log; exit 1; }
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call hold_session,svr_lane))
+$(eval $(call hold_session,svr))
