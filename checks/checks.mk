@@ -87,3 +87,52 @@ targets-figures: $(TARGETS_DIR)/svr_lane/cells.json $(TARGETS_DIR)/svr/cells.jso
 # Each judge is seen to fail on the bad inputs in tests/cases/targets_*, and the LMS harness on a late loop.
 targets-selftest: targets-selftest-lms targets-selftest-timer
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) -m pytest -q checks/test_targets.py
+
+# HOLD REPORT
+# Hold-buffer share and the worst hold path of each of the four path groups at SS, TT and FF, for each level.
+# The top is timed as sign-off times it, with every lane by its timing view of the same corner, so the lane's own
+# registers are left to the lane's report.
+HOLD_REPORT_DIR ?= $(BUILD_DIR)/hold_report
+TARGETS_LANE_ABSTRACT ?= $(LANE_ABSTRACT)
+HOLD_REPORT_CORNERS := SS TT FF
+hold_report_files = $(foreach mode,$(TARGETS_MODES),$(foreach corner,$(HOLD_REPORT_CORNERS),$(HOLD_REPORT_DIR)/$(1)/hold_$(mode)_$(corner).txt))
+
+hold_lefs_svr_lane = $(CELL_LEFS)
+hold_lefs_svr = $(CELL_LEFS) $(SRAM_LEF) $(TARGETS_LANE_ABSTRACT)/svr_lane.lef
+hold_macro_libs_svr_lane =
+hold_macro_libs_svr = $(SRAM_LIB) $(TARGETS_LANE_ABSTRACT)/svr_lane_$(1).lib
+hold_netlists_svr_lane = $(TARGETS_LANE_NETLIST)
+hold_netlists_svr = $(TARGETS_TOP_NETLIST)
+hold_spef_svr_lane = $(TARGETS_LANE_SPEF)
+hold_spef_svr = $(TARGETS_TOP_SPEF)
+hold_inputs_svr_lane = $(TARGETS_LANE_NETLIST) $(TARGETS_LANE_SPEF)
+hold_inputs_svr = $(TARGETS_TOP_NETLIST) $(TARGETS_TOP_SPEF) $(TARGETS_LANE_ABSTRACT)/svr_lane.lef \
+  $(foreach corner,$(HOLD_REPORT_CORNERS),$(TARGETS_LANE_ABSTRACT)/svr_lane_$(corner).lib)
+
+# Tap banks that each level must hold; the report fails when the netlist has another count.
+hold_tap_banks_svr_lane = 0
+hold_tap_banks_svr = 8
+
+hold_level_args = --level $(1) --tap-banks $(hold_tap_banks_$(1)) --def $(targets_def_$(1)) \
+  --lef $(hold_lefs_$(1)) --log $(targets_logs_$(1)) --reports $(call hold_report_files,$(1))
+
+.PHONY: hold-report hold-report-selftest
+hold-report: $(call hold_report_files,svr_lane) $(call hold_report_files,svr)
+	$(PYTHON) checks/hold_report.py --rst $(HOLD_REPORT_DIR)/hold_report.rst --json $(HOLD_REPORT_DIR)/hold_report.json \
+	  $(call hold_level_args,svr_lane) $(call hold_level_args,svr)
+
+# The case's reports lack a group, a corner and the tap-bank paths, and one has a line that is no report line.
+hold-report-selftest:
+	mkdir -p $(HOLD_REPORT_DIR)/selftest
+	! $(PYTHON) checks/hold_report.py --rst $(HOLD_REPORT_DIR)/selftest/hold_report.rst \
+	  --json $(HOLD_REPORT_DIR)/selftest/hold_report.json \
+	  --level svr_lane --tap-banks 0 --def tests/cases/hold_report_bad/svr_lane.def --lef $(CELL_LEFS) --log \
+	  --reports $(wildcard tests/cases/hold_report_bad/svr_lane/*.txt) \
+	  --level svr --tap-banks 8 --def tests/cases/hold_report_bad/svr.def --lef $(CELL_LEFS) --log \
+	  --reports $(wildcard tests/cases/hold_report_bad/svr/*.txt) > $(HOLD_REPORT_DIR)/selftest/judge.txt
+	cat $(HOLD_REPORT_DIR)/selftest/judge.txt
+	grep -q '^FAIL svr_lane:func_TT: no group half_to_core' $(HOLD_REPORT_DIR)/selftest/judge.txt
+	grep -q '^FAIL svr_lane:shift_FF: no report' $(HOLD_REPORT_DIR)/selftest/judge.txt
+	grep -q '^FAIL svr:func_SS: no path reached the tap-bank pins' $(HOLD_REPORT_DIR)/selftest/judge.txt
+	grep -q '^FAIL svr:shift_SS:[0-9]*: unparsed line' $(HOLD_REPORT_DIR)/selftest/judge.txt
+	test ! -e $(HOLD_REPORT_DIR)/selftest/hold_report.rst
