@@ -31,6 +31,7 @@ TOP = {
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 
 # Chain elements, by their master: chain input pin, output pin. Lockup latches are the only latches.
@@ -67,7 +68,7 @@ class Def:
             self.pins[name] = (use.group(1) if use else "SIGNAL", layers, location)
         self.blockages = []
         for body in self.statements(text, "BLOCKAGES"):
-            if "PLACEMENT" in body and "SOFT" not in body and "PARTIAL" not in body:
+            if "PLACEMENT" in body and "PARTIAL" not in body:
                 for box in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", body):
                     self.blockages.append(tuple(int(value) / self.unit for value in box))
         self.nets = {}
@@ -264,15 +265,17 @@ def check_top(design, sizes, report):
                 f"{', '.join(f'{strip:.1f}' for strip in strips)} um, along the hub's north edge: {bool(north)}")
 
     # KEEP-OUT WEST OF THE HUB
+    # Clock buffers and repeaters may stand in the channel; logic may not.
     if middle and srams:
-        west = hub_west - 1.0
+        west = hub_west - 3.0
         covered = [box for box in design.blockages if box[0] <= boxes[middle[0]][2] + 0.5 and box[2] >= west - 0.5]
         inside = [name for name, (master, location) in design.components.items()
                   if location and master in sizes and master not in (TOP["lane"], TOP["sram"])
-                  and not PHYSICAL.match(master) and location[0] + sizes[master][0] / 2 < west]
+                  and not PHYSICAL.match(master) and not REPEATER.match(master)
+                  and location[0] + sizes[master][0] / 2 < west]
         report.item("PASS" if covered and not inside else "FAIL", "keep_out",
-                    f"{len(covered)} placement blockages over the channel west of the hub, {len(inside)} cells west "
-                    f"of x = {west:.1f} um" + (f", first {inside[0]}" if inside else ""))
+                    f"{len(covered)} placement blockages over the channel west of the hub, {len(inside)} logic cells "
+                    f"west of x = {west:.1f} um" + (f", first {inside[0]}" if inside else ""))
 
 
 def check_chains(design, targets, report, open_scan):

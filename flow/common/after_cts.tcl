@@ -8,7 +8,9 @@ read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
 # REPAIR
+# A level that fences its logic into a region (the top) puts back what repair moved out of it.
 repair_timing_helper
+if {[info procs return_logic_to_hub] ne ""} { return_logic_to_hub }
 detailed_placement
 check_placement -verbose
 

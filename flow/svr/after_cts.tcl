@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] hub_logic.tcl]
+
 # TAP-BANK CLOCKS
 # Each tap bank's clock pin joins the tree net, of the same edge as its old net, whose arrival at the slow
 # corner is nearest 60 ps ahead of the mean arrival at the registers that drive the bank's inputs.

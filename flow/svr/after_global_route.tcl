@@ -4,6 +4,8 @@
 # tap banks.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_vt_swap -verbose
+source [file join [file dirname [info script]] hub_logic.tcl]
+return_logic_to_hub
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

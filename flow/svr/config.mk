@@ -33,6 +33,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The clock's branches run 100 to 200 um to the outer lanes, so clock nets route on M5 to M7, which have a third
+# of M2's resistance.
+export MIN_CLK_ROUTING_LAYER = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70

@@ -122,8 +122,8 @@ def plan(lane_width, lane_height, cell_area):
 
     # PLACEMENT BLOCKAGES
     # The top's logic stays in the hub and the channels on its north, south and east sides. Everything west of
-    # the hub is kept free for the subcarrier buses and the converter inputs, and the ring and the other channels
-    # for the wires to the lanes' pin edges.
+    # the hub is kept free of logic for the subcarrier buses and the converter inputs, and the ring and the other
+    # channels for the wires to the lanes' pin edges. Clock buffers and repeaters may stand there.
     core = (CORE_INSET, CORE_INSET, die_width - CORE_INSET, die_height - CORE_INSET)
     south = hub[1] - CHANNEL
     north = hub[3] + CHANNEL
@@ -140,6 +140,7 @@ def plan(lane_width, lane_height, cell_area):
         "lanes": lanes,
         "srams": srams,
         "blockages": blockages,
+        "logic_region": (hub_x, south, east_x, north),
         "cell_area": cell_area,
         "hub_utilization": cell_area / free_area(hub_width),
     }
@@ -159,7 +160,8 @@ def write_outputs(floorplan, make_path, source):
              f"set svr_hub {tcl_list(floorplan['hub'])}",
              "set svr_lane_slots {" + " ".join(tcl_list(slot) for slot in floorplan["lanes"]) + "}",
              "set svr_sram_slots {" + " ".join(tcl_list(slot) for slot in floorplan["srams"]) + "}",
-             "set svr_blockages {" + " ".join(tcl_list(box) for box in floorplan["blockages"]) + "}"]
+             "set svr_blockages {" + " ".join(tcl_list(box) for box in floorplan["blockages"]) + "}",
+             f"set svr_logic_region {tcl_list(floorplan['logic_region'])}"]
     slots = "\n".join(lines) + "\n"
     make_path.with_suffix(".tcl").write_text(slots)
     # The flow restarts its floorplan when this file changes, so it carries a digest of the slots beside it.

@@ -31,8 +31,12 @@ place_in_slots [instances_of $block svr_lane] $svr_lane_slots
 place_in_slots [instances_of $block fakeregfile_64x64] $svr_sram_slots
 
 # PLACEMENT BLOCKAGES
-# The top's logic stays in the hub and the channels around it, as floorplan.py derives.
+# The top's logic stays in the hub and the channels on its north, south and east sides, as floorplan.py derives.
+# The blockages over the rest are soft: global placement keeps logic out of them, while clock buffers and
+# repeaters may stand in the channels and the ring, so that the branches to the outer lanes' clock pins are
+# buffered on their way. Logic that legalization or repair moves out is put back (hub_logic.tcl).
 foreach box $svr_blockages {
   lassign [lmap value $box { expr {round($value * $unit)} }] x0 y0 x1 y1
-  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
 }

@@ -1,3 +1,7 @@
+source [file join [file dirname [info script]] hub_logic.tcl]
+return_logic_to_hub
+detailed_placement
+
 # SETUP REPAIR AFTER LEGALIZATION
 # Legalization moves cells off the global placement, and a few long nets from the hub's adder trees come out of it
 # over the slew limit. One more round of design and setup repair on the legal placement mends them, and the
@@ -5,6 +9,7 @@
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+return_logic_to_hub
 detailed_placement
 optimize_mirroring
 check_placement -verbose
