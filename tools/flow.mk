@@ -142,8 +142,11 @@ $(1)-grt: $$($(1)_INPUTS) $$($(1)_LATER)
 	mkdir -p $$($(1)_STAGES)
 	$$($(1)_ORFS) $$($(1)_RESULTS)/5_1_grt.odb
 
+# A level with an ECO ($(1)_ECO names its make target) has it run on the filled database before the final report.
 $(1)-route: $$($(1)_INPUTS) $$($(1)_LATER)
 	mkdir -p $$($(1)_STAGES)
+	$$(if $$($(1)_ECO),$$($(1)_ORFS) $$($(1)_RESULTS)/6_1_fill.odb)
+	$$(if $$($(1)_ECO),$$(MAKE) --no-print-directory $$($(1)_ECO))
 	$$($(1)_ORFS) finish
 	cmp -s $$($(1)_RESULTS)/6_final.gds $$($(1)_STAGES)/6_final.gds || cp $$($(1)_RESULTS)/6_final.gds $$($(1)_STAGES)/
 

@@ -86,3 +86,35 @@ svr-early-ci:
 	$(MAKE) --no-print-directory LANE_DEF=$(svr_lane_STAGES)/3_3_place_gp.def LANE_SPEF=$(svr_lane_STAGES)/3_3_place_gp.def \
 	  LANE_ABSTRACT_TCL=flow/svr/lane_abstract_placed.tcl svr-abstract svr-synth
 	$(SIGNOFF) run signoff/svr.toml -D build=$(BUILD_DIR) --early $(svr_NETLIST) --out $(svr_ROOT)/signoff-early-ci
+
+# ECO
+# The router repairs hold on the filled, routed top in both modes at SS, TT and FF (tools/eco.tcl), between the
+# flow's fill and final-report stages, so the final views and the GDS are written from the repaired database. The
+# fill's own database is kept as 6_1_fill.pre_eco.odb, and the ECO runs again from it when the script or the
+# constraints change. The stamp holds the checksum of those inputs and of the repaired database.
+svr_ECO := svr-eco
+SVR_ECO_STAMP = $(svr_RESULTS)/6_1_fill.eco
+SVR_ECO_INPUTS := tools/eco.tcl constraints/svr_func.sdc constraints/svr_shift.sdc
+ECO_HOLD_MARGIN ?= 8
+eco_libs = $(call abstract_libs,$(1)) $(LANE_ABSTRACT)/svr_lane_$(1).lib $(SRAM_LIB)
+eco_fillers = $(foreach f,$(FLAVOURS),FILLERxp5_ASAP7_75t_$(f) FILLER_ASAP7_75t_$(f) \
+  $(foreach d,1 2 4 6 10,DECAPx$(d)_ASAP7_75t_$(f)))
+
+.PHONY: svr-eco
+svr-eco:
+	@inputs=$$(cat $(SVR_ECO_INPUTS) | md5sum | cut -c1-32); \
+	current=$$(md5sum < $(svr_RESULTS)/6_1_fill.odb | cut -c1-32); \
+	if [ -f $(SVR_ECO_STAMP) ] && [ "$$(cat $(SVR_ECO_STAMP))" = "$$inputs $$current" ]; then \
+	  echo "eco: up to date"; exit 0; fi; \
+	if [ ! -f $(SVR_ECO_STAMP) ] || [ "$$(cut -d' ' -f2 $(SVR_ECO_STAMP))" != "$$current" ]; then \
+	  cp $(svr_RESULTS)/6_1_fill.odb $(svr_RESULTS)/6_1_fill.pre_eco.odb; fi; \
+	echo "eco: hold repair on the routed top"; \
+	ECO_LEFS="$(CELL_LEFS) $(SRAM_LEF) $(SVR_LANE_LEF)" ECO_LIBS_SS="$(call eco_libs,SS)" \
+	ECO_LIBS_TT="$(call eco_libs,TT)" ECO_LIBS_FF="$(call eco_libs,FF)" ECO_SDC_DIR=constraints \
+	ECO_DB=$(svr_RESULTS)/6_1_fill.pre_eco.odb ECO_OUT=$(svr_RESULTS)/6_1_fill.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M5-M7 PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_FILL_CELLS="$(eco_fillers)" \
+	  $(ROUTER) -exit -threads $(THREADS) tools/eco.tcl > $(svr_ROOT)/eco.log 2>&1 \
+	  || { tail -20 $(svr_ROOT)/eco.log; exit 1; }; \
+	mkdir -p $(svr_STAGES); grep -E '^eco |RCX-091[01]|RSZ-00(32|46)' $(svr_ROOT)/eco.log | tee $(svr_STAGES)/eco.txt; \
+	echo "$$inputs $$(md5sum < $(svr_RESULTS)/6_1_fill.odb | cut -c1-32)" > $(SVR_ECO_STAMP)

@@ -1,0 +1,47 @@
+# ECO ON THE ROUTED TOP
+# Runs in the router on the filled, routed database between the fill and final-report stages of the flow. The
+# design is timed as sign-off times it: the sign-off constraints of both modes, at SS, TT and FF, on extracted
+# wires. Hold is repaired in both modes at once, so that the shift-mode hold at input ports (which the flow, timing
+# the functional constraints only, leaves alone) and what routing moved get their buffers. Routing and extraction
+# follow each round, and a round that loses is undone.
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+foreach lib [lsort -unique [concat $::env(ECO_LIBS_SS) $::env(ECO_LIBS_TT) $::env(ECO_LIBS_FF)]] {
+  read_liberty $lib
+}
+read_db $::env(ECO_DB)
+set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
+
+# MODES AND CORNERS
+set ::clock_tree_built 1
+foreach mode {func shift} {
+  read_sdc -mode $mode $::env(ECO_SDC_DIR)/svr_$mode.sdc
+}
+foreach mode {func shift} {
+  foreach corner {SS TT FF} {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env(ECO_LIBS_$corner)
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# REPAIR
+remove_fillers
+set extract [list -ext_model_file $::env(ECO_RCX_RULES)]
+repair_routed_timing -rounds 3 -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract -skip_design
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+# SUMMARY
+extract_parasitics {*}$extract
+
+foreach scene {func_SS func_TT func_FF shift_SS shift_TT shift_FF} {
+  set worst [find_timing_paths -path_delay min -scenes $scene -group_path_count 1]
+  set late [find_timing_paths -path_delay max -scenes $scene -group_path_count 1]
+  puts [format "eco %s setup %.1f ps hold %.1f ps" $scene [get_property [lindex $late 0] slack] \
+    [get_property [lindex $worst 0] slack]]
+}
+write_db $::env(ECO_OUT)
