@@ -103,8 +103,7 @@ def test_unbalanced_top_fails():
     code, lines = run("clock_targets.py", CASES / "targets_clocks/top_unbalanced.txt")
     assert code == 1
     assert item(lines, "top_balance").startswith("FAIL svr:top_balance -29.2 ps")
-    assert item(lines, "tap_bank_lead:u_tap_bank0.u_ram/rclk").startswith("FAIL")
-    assert item(lines, "tap_bank_lead:u_tap_bank0.u_ram/wclk").startswith("PASS")
+    assert item(lines, "tap_bank_lead:u_tap_bank0.u_ram/rclk").startswith("NOTE svr:tap_bank_lead:u_tap_bank0.u_ram/rclk 0.1 ps")
 
 
 # FLAT TIMING

@@ -820,8 +820,8 @@ Clock budgets
      - 100 ps
      - 100 ps
    * - Tap-bank clock pins against the registers that drive them
-     - about 60 ps early
-     - about 60 ps early
+     - aim of about 60 ps early, not a limit
+     - aim of about 60 ps early, not a limit
 
 The budgets are latest arrivals, including the spread of the lane's registers.
 The 300 ps and 260 ps add to 560 ps, and with 5% late OCV that is
@@ -843,13 +843,19 @@ propagated clocks:
 * Top balance is the mean nominal arrival of the top's registers less the mean
   of all lane registers, measured flat, and must be within 20 ps.
 * Tap-bank lead is the mean nominal arrival of the registers that drive a
-  macro clock pin's inputs less the pin's own nominal arrival, and must be
-  within 60 +- 20 ps.
+  macro clock pin's inputs less the pin's own nominal arrival. It is reported,
+  not judged.
 
-The tap-bank clock pins run early to take up the macro's 50 ps hold on its
-1,136 clocked inputs without hold buffers. That hold, and so the 60 ps, is an
-estimate, because it comes from the macro's only Liberty view, which is
-typical.
+The tap-bank clock pins are joined to the register tree after it is built, at
+a tree net driven within 25 um of the bank whose arrival is nearest 60 ps ahead
+of the registers that drive the bank. The lead takes up part of the macro's
+50 ps hold on its 1,136 clocked inputs, so fewer hold buffers are needed. The
+tree's nets near a bank offer only a few arrivals, so the lead comes out
+between about -60 and +120 ps and is not a limit. What the tap banks need is
+met setup and hold at their read and write pins at SS, TT and FF, with at least
+10 ps in hand, which the sign-off timing and the hold report measure (run T-7).
+The macro's hold, and so every figure at its pins, is an estimate, because it
+comes from the macro's only Liberty view, which is typical.
 
 Resets
 ------
