@@ -1,7 +1,8 @@
 # LOGIC BACK INTO THE HUB
-# The blockages outside the hub are soft, and the legalizer and timing repair do not see them. Each logic cell
-# that ended outside the hub's region is moved to the nearest point inside it, and the caller legalizes again.
-# Buffers and inverters stay where they are, since they serve as clock buffers and repeaters.
+# The blockages outside the hub are soft, and the legalizer and timing repair do not see them. Each cell of the
+# synthesized netlist (marked in macros.tcl) that ended outside the hub's region is moved to the nearest point
+# inside it, and the caller legalizes again. Buffers that the tree builder and repair added stay where they are.
+# A scan_mode inverter left at its pin on the south edge gave the root clock mux a 346 ps slew.
 uplevel #0 [list source $::env(SVR_FLOORPLAN_TCL)]
 
 proc return_logic_to_hub {} {
@@ -12,7 +13,7 @@ proc return_logic_to_hub {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} continue
-    if {[regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    if {[odb::dbIntProperty_find $inst svr_hub_logic] eq "NULL"} continue
     lassign [$inst getLocation] x y
     set width [$master getWidth]
     set height [$master getHeight]

@@ -30,6 +30,13 @@ place_in_slots [instances_of $block svr_lane] $svr_lane_slots
 # Bank k takes slot k from the west end of the hub's north edge.
 place_in_slots [instances_of $block fakeregfile_64x64] $svr_sram_slots
 
+# HUB LOGIC
+# Every cell of the synthesized netlist is marked, so that hub_logic.tcl can tell it from the buffers that the tree
+# builder and repair add later.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} { odb::dbIntProperty_create $inst svr_hub_logic 1 }
+}
+
 # PLACEMENT BLOCKAGES
 # The top's logic stays in the hub and the channels on its north, south and east sides, as floorplan.py derives.
 # The blockages over the rest are soft: global placement keeps logic out of them, while clock buffers and
