@@ -152,8 +152,11 @@ $(1)-route: $$($(1)_INPUTS) $$($(1)_LATER)
 
 # FULL SIGN-OFF
 SIGNOFF_JOBS ?= $$(THREADS)
+SIGNOFF_RECORD ?=
+$(1)_SIGNOFF_VARS ?=
 $(1)-signoff: $(1)-route
-	$$(SIGNOFF) run signoff/$(1).toml -D build=$$(BUILD_DIR) -j $$(SIGNOFF_JOBS) --out $$($(1)_ROOT)/signoff
+	$$(SIGNOFF) run signoff/$(1).toml -D build=$$(BUILD_DIR) $$($(1)_SIGNOFF_VARS) -j $$(SIGNOFF_JOBS) $$(SIGNOFF_RECORD) \
+	  --out $$($(1)_ROOT)/signoff
 
 # PLACED CHECK
 # Fails on an unconstrained endpoint, an illegal macro or an unconnected supply (flow/common/check_placed.tcl), and on

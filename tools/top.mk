@@ -47,6 +47,9 @@ svr-abstract: $(foreach corner,SS TT FF,$(LANE_ABSTRACT)/svr_lane_$(corner).lib)
 # Sign-off reads the lane's view at every corner, and the flow reads the slow and fast ones from the tree on.
 svr-early svr-place svr-cts svr-grt svr-route: svr-abstract
 
+# The top's sign-off reads the lane's GDS and passing run from the same build.
+svr_SIGNOFF_VARS = -D lane_build=$(BUILD_DIR) -D lane_report=$(svr_lane_ROOT)/signoff/report.json
+
 # PICTURE
 # A small picture of the placed top for the documents, drawn by the open viewer and shrunk by half.
 .PHONY: svr-figure
