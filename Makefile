@@ -20,18 +20,35 @@ lane-route: svr_lane-route
 lane-signoff: svr_lane-signoff
 
 # SIGN-OFF
-# Each level from the RTL to its GDS, the sign-off command, and the project's own checks on the routed netlists.
-.PHONY: signoff lane-routed-checks top-route top-signoff
-signoff: lane-signoff lane-routed-checks top-signoff
+# Each level from the RTL to its GDS, the sign-off command, and the project's own checks on the routed netlists,
+# then the hand-off views. Every step runs even when an earlier one fails, so that one run shows every miss; the
+# target fails at the end if any step did. SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
+.PHONY: signoff lane-routed-checks top-routed-checks top-route top-signoff
+signoff:
+	@status=0; \
+	for step in lane-signoff lane-routed-checks top-signoff top-routed-checks views; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "== $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # The top's check of its levels reads the lane's run, so the lane is signed off first.
 top-route: svr-route
-top-signoff: lane-signoff
-	$(MAKE) --no-print-directory svr-signoff
+top-signoff: svr-signoff
 
 lane-routed-checks: lane-route
 	$(MAKE) --no-print-directory SCAN_STAGE=6_final scan-lane
 	$(MAKE) --no-print-directory svr_lane_EQ_NETLIST=$(svr_lane_STAGES)/6_final.v svr_lane-eqcheck
+
+# Scan shift through every chain of the routed top, the four-state reset check, the targets that sign-off does
+# not measure (clock insertion and skew, flat timing of both modes at SS and FF, hold-buffer and SLVT shares) and
+# the hold report.
+top-routed-checks: top-route
+	@status=0; \
+	for step in "SCAN_STAGE=6_final scan-top" fourstate targets hold-report; do \
+	  $(MAKE) --no-print-directory $$step || { echo "== $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # SIZING
 # Trial syntheses of the lane at 2, 3 and 4 taps per path, each from a copy of the package under the build folder.
