@@ -1,8 +1,9 @@
 # LOGIC BACK INTO THE HUB
-# The blockages outside the hub are soft, and the legalizer and timing repair do not see them. Each cell of the
-# synthesized netlist (marked in macros.tcl) that ended outside the hub's region is moved to the nearest point
-# inside it, and the caller legalizes again. Buffers that the tree builder and repair added stay where they are.
-# A scan_mode inverter left at its pin on the south edge gave the root clock mux a 346 ps slew.
+# The blockages outside the hub are soft, and the legalizer and timing repair do not see them. Each logic cell
+# (marked in macros.tcl) that ended outside the hub's region is moved to the nearest point inside it, and the
+# caller legalizes again. Buffers and inverters stay where they are, since they serve as clock buffers and
+# repeaters. The clock controller's inverter of scan_mode had been left at its pin on the south edge, 200 um from
+# the root clock mux, which then saw a 346 ps slew, so the controller's cells are all marked.
 uplevel #0 [list source $::env(SVR_FLOORPLAN_TCL)]
 
 proc return_logic_to_hub {} {

@@ -31,10 +31,14 @@ place_in_slots [instances_of $block svr_lane] $svr_lane_slots
 place_in_slots [instances_of $block fakeregfile_64x64] $svr_sram_slots
 
 # HUB LOGIC
-# Every cell of the synthesized netlist is marked, so that hub_logic.tcl can tell it from the buffers that the tree
-# builder and repair add later.
+# The synthesized logic is marked, so that hub_logic.tcl can tell it from the buffers that the tree builder and
+# repair add later. Synthesized buffers and inverters are left free to serve as repeaters, except in the clock
+# controller, whose cells belong at the root of the tree.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE"} { odb::dbIntProperty_create $inst svr_hub_logic 1 }
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  if {[regexp {^(BUF|INV|HB)} $master] && ![string match u_clock_ctrl.* [$inst getName]]} continue
+  odb::dbIntProperty_create $inst svr_hub_logic 1
 }
 
 # PLACEMENT BLOCKAGES

@@ -3,7 +3,7 @@
 # AXI4-Lite port, its clock and the half reset face the configuration fabric on the north, and scan runs along the
 # south. Every port must fall on exactly one side.
 set sides {
-  left   {clk_core core_rst_n adc_*}
+  left   {core_rst_n adc_*}
   right  {fec_*}
   top    {axi_clk half_rst_n s_axi_*}
   bottom {scan_*}
@@ -15,6 +15,13 @@ dict for {side patterns} $sides {
   set_io_pin_constraint -pin_names $names -region $side:*
   lappend placed {*}$names
 }
+
+# The clock enters at the middle of the west edge, level with the hub's centre, where the root of the tree stands
+# (clock_root.tcl). From the edge's south end it had 130 um more of trunk to the root.
+source $::env(SVR_FLOORPLAN_TCL)
+set centre [expr {([lindex $svr_hub 1] + [lindex $svr_hub 3]) / 2}]
+set_io_pin_constraint -pin_names clk_core -region left:[expr {$centre - 4}]-[expr {$centre + 4}]
+lappend placed clk_core
 
 set missing [lmap port [get_ports *] { expr {[get_name $port] in $placed ? [continue] : [get_name $port]} }]
 if {[llength $missing]} { error "ports without a side: $missing" }

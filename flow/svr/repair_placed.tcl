@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] hub_logic.tcl]
 return_logic_to_hub
+source [file join [file dirname [info script]] clock_root.tcl]
+place_clock_root
+source [file join [file dirname [info script]] static_inputs.tcl]
+buffer_static_input scan_mode
 detailed_placement
 
 # SETUP REPAIR AFTER LEGALIZATION
