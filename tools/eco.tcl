@@ -3,7 +3,7 @@
 # design is timed as sign-off times it: the sign-off constraints of both modes, at SS, TT and FF, on extracted
 # wires. Hold is repaired in both modes at once, so that the shift-mode hold at input ports (which the flow, timing
 # the functional constraints only, leaves alone) and what routing moved get their buffers. Routing and extraction
-# follow each round, and a round that loses is undone.
+# follow each round, and a round that loses is undone. The margin is set in tools/top.mk.
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }

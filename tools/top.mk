@@ -98,14 +98,16 @@ svr-early-ci:
 svr_ECO := svr-eco
 SVR_ECO_STAMP = $(svr_RESULTS)/6_1_fill.eco
 SVR_ECO_INPUTS := tools/eco.tcl constraints/svr_func.sdc constraints/svr_shift.sdc
-ECO_HOLD_MARGIN ?= 8
+# Sign-off read hold at the AXI inputs in shift mode up to 9 ps worse than the router's extraction did after an
+# ECO with 8 ps in hand, so the ECO keeps 15 ps.
+ECO_HOLD_MARGIN ?= 15
 eco_libs = $(call abstract_libs,$(1)) $(LANE_ABSTRACT)/svr_lane_$(1).lib $(SRAM_LIB)
 eco_fillers = $(foreach f,$(FLAVOURS),FILLERxp5_ASAP7_75t_$(f) FILLER_ASAP7_75t_$(f) \
   $(foreach d,1 2 4 6 10,DECAPx$(d)_ASAP7_75t_$(f)))
 
 .PHONY: svr-eco
 svr-eco:
-	@inputs=$$(cat $(SVR_ECO_INPUTS) | md5sum | cut -c1-32); \
+	@inputs=$$( (cat $(SVR_ECO_INPUTS); echo $(ECO_HOLD_MARGIN)) | md5sum | cut -c1-32); \
 	current=$$(md5sum < $(svr_RESULTS)/6_1_fill.odb | cut -c1-32); \
 	if [ -f $(SVR_ECO_STAMP) ] && [ "$$(cat $(SVR_ECO_STAMP))" = "$$inputs $$current" ]; then \
 	  echo "eco: up to date"; exit 0; fi; \
