@@ -1,9 +1,10 @@
 import numpy as np
 
+from contextlib import contextmanager
 from pathlib import Path
 
 from model import channelizer, svr_model
-from model.lane import STEP, TAPS_PER_PATH, pack_tap_set, rotate_decision
+from model.lane import OUTPUT_BITS, STEP, TAPS_PER_PATH, Lane, pack_tap_set, rotate_decision
 
 SAMPLES_PER_SYMBOL = 20
 SUBCARRIER_SPACING = 1 / SAMPLES_PER_SYMBOL      # cycles per converter sample
@@ -58,12 +59,14 @@ def centre_gain(roll_off, span=16):
 
 def generate(cycles, seed=1, subcarriers=range(1, 9), roll_off=ROLL_OFF, level=4.0, delay=DELAY,
              delay_drift=DELAY_DRIFT, rotation_axis=(1.0, 2.0, 3.0), rotation_degrees=ROTATION_DEGREES,
-             noise_rms=NOISE_RMS, full_scale=None):
+             noise_rms=NOISE_RMS, full_scale=None, level_changes=(), quiet=()):
     """Converter lines adc[c, component, i] (int8) and the transmitted symbols.
 
     level is the envelope, in converter LSB, of symbol level 1 at the peak of the received pulse; 4 gives the lane's
     inner level 32, since the channelizer's gain is 8. The link delay (converter samples) drifts linearly by delay_drift over the case,
     which turns subcarrier m by m x 18 degrees per sample. full_scale scales the signal past the converter's range.
+    Each (line, later_level) of level_changes sets the envelope to later_level from converter line `line` on, and
+    each (first, count) of quiet zeroes that many lines; the symbols and the noise run on unchanged.
     """
     rng = np.random.default_rng(seed)
     samples = cycles * channelizer.SAMPLES_PER_CYCLE
@@ -93,9 +96,14 @@ def generate(cycles, seed=1, subcarriers=range(1, 9), roll_off=ROLL_OFF, level=4
             envelope[:, low:high] += symbols[m - 1][:, j][:, None] * pulse[None, :]
         carrier = np.exp(2j * np.pi * m * SUBCARRIER_SPACING * t)
         signal += np.real(rotation @ envelope * carrier[None, :])
-    signal = amplitude * signal + noise_rms * rng.standard_normal(signal.shape)
+    gain = np.full(samples, amplitude)
+    for line, later_level in level_changes:
+        gain[line * channelizer.SAMPLES_PER_CYCLE:] = amplitude * later_level / level
+    signal = gain * signal + noise_rms * rng.standard_normal(signal.shape)
     adc = np.clip(np.round(signal), -128, 127).astype(np.int64)
     adc = adc.reshape(3, cycles, channelizer.SAMPLES_PER_CYCLE).transpose(1, 0, 2)
+    for first, count in quiet:
+        adc[first:first + count] = 0
     return adc, symbols
 
 
@@ -127,6 +135,12 @@ SATURATION_NOTE = ("No error-free claim: at a tenth of the nominal level every p
                    "LMS keeps raising the gain until the main taps saturate. The link delay is zero because the\n"
                    "derotator never sees a corner point at this level and a residual phase would hold the gain below\n"
                    "the limit. fec.hex and taps.hex are exact.")
+OVERLOAD_NOTE = ("No error-free claim: the weak first part drives the main taps to the positive limit as in tapsat, and\n"
+                 "the clipped burst then drives every FIR output past its positive limit and pulls the taps back down\n"
+                 "from theirs. fec.hex and taps.hex are exact.")
+RELEASE_NOTE = ("No error-free claim: each tap set puts the taps of one path position near the positive limit, the\n"
+                "weak input then holds them at the limit and the clipped burst pulls them back down, as in overload.\n"
+                "fec.hex, gaps.hex and taps.hex are exact.")
 # Lane registers written before the core reset that starts the case: STEP with mu shift 0, gain shift at reset
 FAST_STEP = [(lane, STEP, 0x0000_0200) for lane in range(8)]
 CASES = {
@@ -135,10 +149,43 @@ CASES = {
     "fullscale": dict(cycles=800, seed=3, subcarriers=range(1, 9), converge=False, note=CLIPPING_NOTE, full_scale=4.0),
     "tapsat": dict(cycles=7000, seed=4, subcarriers=range(1, 9), converge=False, note=SATURATION_NOTE, level=0.4,
                    delay=0.0, delay_drift=0.0, registers=FAST_STEP, saturate=True),
+    "overload": dict(cycles=6800, seed=5, subcarriers=range(1, 9), converge=False, note=OVERLOAD_NOTE, level=0.4,
+                     delay=0.0, delay_drift=0.0, level_changes=((6000, 16.0),), registers=FAST_STEP, overload=True),
 }
+
+# TAP SET LOADS
+# A case with loads runs each tap set in its own quiet stretch of zero input. Converter word c reaches lane samples
+# c + 10 to c + 18, and the FIR and the LMS window reach 8 samples further back, so from quiet line first + 40 no
+# tap moves and no output depends on the taps. The testbench snapshots every lane and loads the next set from that
+# line, and the swaps must be done by line first + count - 30, well before the next words reach the lanes. The
+# model takes the words from lane sample first + count - 60, which gives the same decisions and taps.
+LOAD_FROM = 40
+LOAD_BY = 30
+MODEL_LOAD = 60
+RELEASE_START = 2000
+
+
+def release_layout(gap=2400, weak=1500, burst=1600, level=0.4, burst_level=16.0):
+    """Quiet stretches, level changes and tap sets of the taprelease case, one set per path position k + T j: the
+    taps t = 3 T i + position of the three outputs start at RELEASE_START and every other tap at zero."""
+    quiet, changes, sets = [], [], []
+    line = 0
+    for position in range(3 * TAPS_PER_PATH):
+        taps = np.zeros(9 * TAPS_PER_PATH, dtype=np.int64)
+        taps[position::3 * TAPS_PER_PATH] = RELEASE_START
+        quiet.append((line, gap))
+        changes += [(line + gap, level), (line + gap + weak, burst_level)]
+        sets.append(taps)
+        line += gap + weak + burst
+    return dict(cycles=line, quiet=tuple(quiet), level_changes=tuple(changes), loads=tuple(sets), level=level)
+
+
+CASES["taprelease"] = dict(seed=6, subcarriers=range(1, 9), converge=False, note=RELEASE_NOTE, delay=0.0,
+                           delay_drift=0.0, registers=FAST_STEP, **release_layout())
 NO_CLAIM = 0xFFFFFFFF
 CONVERGENCE_MARGIN = 50
 TAP_LIMITS = (-2048, 2047)
+OUTPUT_LIMIT = (1 << (OUTPUT_BITS - 1)) - 1
 # Zero lines fed after adc.hex so that the final taps are settled; the testbench feeds at least 480
 ZERO_LINES = 200
 SETTLE_LIMIT = 100
@@ -154,20 +201,43 @@ def quadrant_errors(result, symbols, lane, quadrant, lines):
     return np.array(errors)
 
 
+def case_stimulus(name):
+    """A case's generator settings, the options that are not generate()'s, its converter lines and the transmitted
+    symbols."""
+    settings = dict(CASES[name])
+    options = {key: settings.pop(key, default) for key, default in
+               (("cycles", None), ("converge", False), ("note", ""), ("registers", ()), ("saturate", False),
+                ("overload", False), ("loads", ()))}
+    adc, symbols = generate(options["cycles"], **settings)
+    return settings, options, adc, symbols
+
+
+def run_case(settings, options, adc, lanes=range(8)):
+    """Runs the chain on a case's converter lines, tap set loads included."""
+    padded = np.concatenate([adc, np.zeros((ZERO_LINES,) + adc.shape[1:], adc.dtype)])
+    stretches = settings.get("quiet", ())
+    feeds = [(first + count - MODEL_LOAD, pack_tap_set(taps))
+             for (first, count), taps in zip(stretches, options["loads"])]
+    with feeding_loads(feeds):
+        return svr_model.run(padded, lanes=lanes, registers=options["registers"])
+
+
 def build_case(name):
     """Runs the chain on a case; returns the files' lines and the figures for its README."""
-    settings = dict(CASES[name])
-    cycles = settings.pop("cycles")
-    converge = settings.pop("converge")
-    note = settings.pop("note")
-    registers = settings.pop("registers", ())
-    saturate = settings.pop("saturate", False)
-    adc, symbols = generate(cycles, **settings)
-    padded = np.concatenate([adc, np.zeros((ZERO_LINES,) + adc.shape[1:], adc.dtype)])
-    result = svr_model.run(padded, registers=registers)
+    settings, options, adc, symbols = case_stimulus(name)
+    result = run_case(settings, options, adc)
+    cycles = options["cycles"]
+    converge = options["converge"]
+    note = options["note"]
+    registers = options["registers"]
+    loads = options["loads"]
     final_taps, settled, saturated = settle_taps(result, cycles)
-    if saturate and not saturated:
+    if options["saturate"] and not saturated:
         raise ValueError(f"{name}: no tap reaches the 12-bit limit")
+    limits = None
+    if options["overload"]:
+        limits = overload_limits(name, result, settings["level_changes"][0][0], settings["subcarriers"])
+    gaps = gap_taps(name, result, settings.get("quiet", ())[:len(loads)])
     valid = np.array(result["fec_valid"])
     first = int(np.argmax(valid == 0xFF))
     # Keep the decisions whose every sample came from adc.hex and that leave before the zero lines reach the lanes
@@ -202,10 +272,14 @@ def build_case(name):
         symbol_lines.append("%024x" % word)
     used_mask = sum(1 << lane for lane in used)
     meta = [cycles, len(lines), result["newest_line"][first], convergence] + quadrants + [used_mask]
-    if registers:
+    if registers or loads:
         meta.append(len(registers))
         for lane, address, value in registers:
             meta += [lane, address, value]
+    if loads:
+        meta.append(len(loads))
+        for start, count in settings["quiet"][:len(loads)]:
+            meta += [start + LOAD_FROM, start + count - LOAD_BY]
     files = {
         "adc.hex": [adc_line(adc[c]) for c in range(cycles)],
         "fec.hex": ["%024x" % result["fec_data"][i] for i in lines],
@@ -213,9 +287,13 @@ def build_case(name):
         "meta.hex": ["%x" % value for value in meta],
         "taps.hex": ["%016x" % word for lane in range(8) for word in pack_tap_set(final_taps[lane])],
     }
+    if loads:
+        files["load.hex"] = ["%016x" % word for taps in loads for word in pack_tap_set(taps)]
+        files["gaps.hex"] = ["%016x" % word for taps in gaps for lane in range(8) for word in pack_tap_set(taps[lane])]
     return files, dict(result=result, first=first, lines=len(lines), figures=figures, quadrants=quadrants,
                        convergence=convergence, used=used, settings=settings, cycles=cycles, note=note,
-                       registers=registers, final_taps=final_taps, settled=settled, saturated=saturated)
+                       registers=registers, final_taps=final_taps, settled=settled, saturated=saturated,
+                       limits=limits, loads=loads, gaps=gaps)
 
 
 def settle_taps(result, cycles):
@@ -235,6 +313,67 @@ def settle_taps(result, cycles):
     if settled > SETTLE_LIMIT:
         raise ValueError(f"taps still change {settled} cycles after the last adc line")
     return final_taps, settled, saturated
+
+
+@contextmanager
+def feeding_loads(feeds):
+    """Every lane model takes the eight words of a tap set on its load port from the step whose newest sample is
+    the given one, as the testbench's tap loads do during the quiet stretches."""
+    step_symbol = Lane.step_symbol
+
+    def step_with_loads(self, x_even, x_odd):
+        newest = self.phase_index + 2 * self.step_count
+        for sample, words in feeds:
+            if 0 <= newest - sample < 16:
+                word = (newest - sample) // 2
+                self.tap_load_word(word, words[word])
+        return step_symbol(self, x_even, x_odd)
+
+    Lane.step_symbol = step_with_loads
+    try:
+        yield
+    finally:
+        Lane.step_symbol = step_symbol
+
+
+def gap_taps(name, result, stretches):
+    """Each lane's taps in each quiet stretch before its load, which must not move from line first + LOAD_FROM on."""
+    gaps = []
+    for first, count in stretches:
+        taps = {}
+        for lane, model in result["lanes"].items():
+            held = [entry["taps"] for entry in model.history
+                    if first + LOAD_FROM <= entry["sample"] < first + count - MODEL_LOAD]
+            if not held or any((entry != held[0]).any() for entry in held):
+                raise ValueError(f"{name}: lane {lane} taps move in the quiet lines from {first}")
+            taps[lane] = held[0]
+        gaps.append(taps)
+    return gaps
+
+
+def overload_limits(name, result, line, subcarriers):
+    """Per used lane: the taps at the positive limit when the burst from converter line `line` reaches the lane,
+    their final values, and the count of valid symbols with each FIR output at its positive limit.
+
+    Raises unless every used lane has a tap at the limit that ends below it and every output reaches the limit.
+    """
+    arrival = line + svr_model.BUS_DELAY
+    limits = {}
+    for m in subcarriers:
+        model = result["lanes"][m - 1]
+        before = [entry for entry in model.history if entry["sample"] < arrival]
+        at_limit = [t for t, value in enumerate(before[-1]["taps"]) if value == TAP_LIMITS[1]]
+        final = model.history[-1]["taps"]
+        outputs = np.zeros(3, dtype=np.int64)
+        for entry in model.history:
+            if entry["output_valid"]:
+                outputs += (entry["output"] == OUTPUT_LIMIT).any(axis=0)
+        if not at_limit or all(final[t] == TAP_LIMITS[1] for t in at_limit):
+            raise ValueError(f"{name}: lane {m - 1} has no tap that leaves the positive limit after the burst")
+        if not outputs.all():
+            raise ValueError(f"{name}: lane {m - 1} outputs at the positive limit {outputs.tolist()}")
+        limits[m - 1] = (at_limit, [int(final[t]) for t in at_limit], outputs.tolist())
+    return limits
 
 
 def write_case(name, folder):
@@ -259,6 +398,13 @@ def write_case(name, folder):
         + (f", signal {settings['full_scale']} times past the converter's range." if "full_scale" in settings else "")
         + (f", inner level {level:g} LSB of envelope at the converter ({level / 4:g} of nominal)." if level != 4.0
            else "" if "full_scale" in settings else "."),
+    ]
+    for line, later_level in settings.get("level_changes", ()):
+        text += [f"From converter line {line} on the level is {later_level:g} LSB ({later_level / 4:g} times nominal)"
+                 + (", which the converter clips." if later_level > 4.0 else ".")]
+    for first, count in settings.get("quiet", ()):
+        text += [f"Converter lines {first} to {first + count - 1} are zero."]
+    text += [
         f"Latency: {svr_model.latency_cycles(info['result'])} clk_core cycles from the capture of the newest sample to "
         "the fec_clk edge after which the decision is valid.",
         "",
@@ -273,6 +419,17 @@ def write_case(name, folder):
             "starts the case (the core reset keeps lane registers):",
         ]
         text += [f"  lane {lane}, register {address}, value 0x{value:08x}" for lane, address, value in info["registers"]]
+    if info["loads"]:
+        text += [
+            f"Then the number of tap set loads ({len(info['loads'])}) and two words per load: the converter line from "
+            "which the",
+            "testbench snapshots every lane and then loads set n of load.hex into every lane, and the line by which",
+            "every swap must be done. Both fall in the quiet lines, in which no tap moves and no output depends on",
+            "the taps. gaps.hex holds each lane's taps at each snapshot (64 words per load, lane 0 first).",
+            "load.hex: the tap sets, 8 words each (nonzero taps t = 3 T i + k + T j, one path position per set):",
+        ]
+        for index, taps in enumerate(info["loads"]):
+            text.append(f"  set {index}: " + ", ".join(f"tap {t} = {value}" for t, value in enumerate(taps) if value))
     text += [
         "",
         "taps.hex: each lane's tap set once adc.hex has ended and zero input has stopped every update, 8 words",
@@ -284,6 +441,14 @@ def write_case(name, folder):
         for lane in sorted({entry[0] for entry in info["saturated"]}):
             text.append(f"  lane {lane}: " + ", ".join(f"tap {t} = {v}" for target, t, v in info["saturated"]
                                                        if target == lane))
+    if info["limits"]:
+        text.append("Taps at the positive limit when the burst reaches the lanes, and their final values:")
+        for lane, (taps, finals, _) in info["limits"].items():
+            moves = [f"tap {t} = {TAP_LIMITS[1]} to {value}" for t, value in zip(taps, finals)]
+            text.append(f"  lane {lane}: " + ", ".join(moves))
+        text.append(f"Valid symbols with a FIR output at the positive limit of {OUTPUT_LIMIT} (outputs 0, 1, 2):")
+        for lane, (_, _, outputs) in info["limits"].items():
+            text.append(f"  lane {lane}: " + ", ".join(str(count) for count in outputs))
     text.append("")
     if info["note"]:
         text += [info["note"], ""]

@@ -1,10 +1,12 @@
 from functools import lru_cache
 from pathlib import Path
+from types import SimpleNamespace
 
 import numpy as np
 import pytest
 
 from model import channelizer, stimulus, svr_model
+from model import lane as lane_model
 
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 
@@ -12,6 +14,11 @@ CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 @lru_cache(maxsize=None)
 def case(name):
     return stimulus.build_case(name)
+
+
+@lru_cache(maxsize=None)
+def case_stimulus(name):
+    return stimulus.case_stimulus(name)
 
 
 def test_latency_is_fixed_at_24_cycles():
@@ -71,3 +78,107 @@ def test_full_scale_case_reaches_the_converter_limits():
     adc = np.where(values >= 128, values - 256, values).reshape(len(lines), 3, 10)[:, ::-1, ::-1]
     sc = channelizer.channelize(adc, reset_lines=svr_model.RESET_LINES)
     assert (np.abs(sc) == channelizer.OUTPUT_LIMIT).mean() > 0.05
+
+
+def test_level_change_keeps_the_symbols_and_the_noise():
+    settings = dict(seed=5, level=0.4, delay=0.0, delay_drift=0.0)
+    weak, symbols = stimulus.generate(300, **settings)
+    strong, _ = stimulus.generate(300, **dict(settings, level=16.0))
+    changed, changed_symbols = stimulus.generate(300, level_changes=((120, 16.0),), **settings)
+    assert (changed[:120] == weak[:120]).all()
+    assert (changed[120:] == strong[120:]).all()
+    assert (changed_symbols == symbols).all()
+
+
+def limit_changed(bits, fault):
+    """saturate() of the lane model with one fault at the positive limit of the words that have `bits` bits."""
+    original = lane_model.saturate
+
+    def faulty(value, width):
+        if width != bits:
+            return original(value, width)
+        return fault(np.asarray(value), original(value, width))
+    return faulty
+
+
+ACCUMULATOR_MAX = (1 << (lane_model.ACCUMULATOR_BITS - 1)) - 1
+OUTPUT_MAX = (1 << (lane_model.OUTPUT_BITS - 1)) - 1
+
+
+def low_accumulator_limit(value, limited):
+    return np.where(value > ACCUMULATOR_MAX, ACCUMULATOR_MAX - 16, limited)
+
+
+def output_wraps(output):
+    def fault(value, limited):
+        wrapped = (value + OUTPUT_MAX + 1) % (2 * OUTPUT_MAX + 2) - OUTPUT_MAX - 1
+        return np.where((np.arange(3) == output) & (value > OUTPUT_MAX), wrapped, limited)
+    return fault
+
+
+OVERLOAD_FAULTS = {"accumulator limit 16 LSB low": limit_changed(lane_model.ACCUMULATOR_BITS, low_accumulator_limit)}
+for output in range(3):
+    OVERLOAD_FAULTS[f"output {output} wraps at the positive limit"] = limit_changed(lane_model.OUTPUT_BITS,
+                                                                                   output_wraps(output))
+
+
+@pytest.mark.parametrize("fault", sorted(OVERLOAD_FAULTS))
+def test_overload_case_shows_a_wrong_positive_limit_in_every_lane(fault, monkeypatch):
+    """A wrong limit value of the LMS accumulators, or an output that wraps instead of saturating, changes
+    fec.hex or taps.hex of the overload case in every lane."""
+    files, info = case("overload")
+    monkeypatch.setattr(lane_model, "saturate", OVERLOAD_FAULTS[fault])
+    settings, options, adc, _ = case_stimulus("overload")
+    result = stimulus.run_case(settings, options, adc)
+    window = result["fec_data"][info["first"]:info["first"] + info["lines"]]
+    expected = [int(line, 16) for line in files["fec.hex"]]
+    for lane in range(8):
+        decisions = sum((((got ^ want) >> (12 * lane)) & 0xFFF) != 0 for got, want in zip(window, expected))
+        taps = (result["lanes"][lane].history[-1]["taps"] != info["final_taps"][lane]).any()
+        print(f"{fault}, lane {lane}: {decisions} fec lines differ, final taps differ: {bool(taps)}")
+        assert decisions or taps, lane
+
+
+def test_overload_checks_fail_when_no_tap_leaves_the_limit_or_an_output_misses_its_limit():
+    arrival = 100 + svr_model.BUS_DELAY
+
+    def lane(steps):
+        history = []
+        for sample, tap, output in steps:
+            taps = np.zeros(9 * lane_model.TAPS_PER_PATH, dtype=np.int64)
+            taps[0] = tap
+            outputs = np.zeros((2, 3), dtype=np.int64)
+            outputs[0] = output
+            history.append(dict(sample=sample, taps=taps, output=outputs, output_valid=True))
+        return {"lanes": {0: SimpleNamespace(history=history)}}
+
+    with pytest.raises(ValueError, match="leaves the positive limit"):
+        stimulus.overload_limits("stays", lane([(arrival - 2, 2047, 2047), (arrival, 2047, 2047)]), 100, [1])
+    with pytest.raises(ValueError, match="outputs at the positive limit"):
+        stimulus.overload_limits("weak", lane([(arrival - 2, 2047, 0), (arrival, 900, 2046)]), 100, [1])
+    limits = stimulus.overload_limits("good", lane([(arrival - 2, 2047, 0), (arrival, 900, 2047)]), 100, [1])
+    assert limits == {0: ([0], [900], [1, 1, 1])}
+
+
+def low_limit_of_tap(tap):
+    def fault(value, limited):
+        return np.where((np.arange(len(value)) == tap) & (value > ACCUMULATOR_MAX), ACCUMULATOR_MAX - 16, limited)
+    return fault
+
+
+@pytest.mark.parametrize("position", range(3 * lane_model.TAPS_PER_PATH))
+def test_taprelease_case_shows_a_low_limit_of_each_loaded_tap(position, monkeypatch):
+    """The positive limit of accumulator t = position, 16 LSB low, changes the decisions, the taps before a load
+    or the final taps of lane 0 in the taprelease case."""
+    files, info = case("taprelease")
+    monkeypatch.setattr(lane_model, "saturate", limit_changed(lane_model.ACCUMULATOR_BITS, low_limit_of_tap(position)))
+    settings, options, adc, _ = case_stimulus("taprelease")
+    result = stimulus.run_case(settings, options, adc, lanes=(0,))
+    window = result["fec_data"][info["first"]:info["first"] + info["lines"]]
+    expected = [int(line, 16) for line in files["fec.hex"]]
+    decisions = sum(((got ^ want) & 0xFFF) != 0 for got, want in zip(window, expected))
+    gaps = stimulus.gap_taps("taprelease", result, info["settings"]["quiet"])
+    snapshots = sum((gap[0] != reference[0]).any() for gap, reference in zip(gaps, info["gaps"]))
+    taps = (result["lanes"][0].history[-1]["taps"] != info["final_taps"][0]).any()
+    print(f"tap {position}: {decisions} fec lines, {snapshots} snapshots and final taps {bool(taps)} differ")
+    assert decisions or snapshots or taps
