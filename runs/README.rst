@@ -121,6 +121,49 @@ A dash means the stage was not reached or the figure does not apply.
      - 0 judged
      - 56,252 cells
 
+   * - T-6
+     - svr
+     - final (routed, extracted)
+     - +245.1
+     - +376.8
+     - 0
+     - +2.4 (flow)
+     - 0
+     - 0
+     - 65,802 cells
+   * - T-7
+     - svr
+     - T-6 with the hold ECO
+     - +245.0
+     - +376.8
+     - 0
+     - +9.5 (ECO)
+     - 0
+     - 0
+     - -
+   * - T-10
+     - svr
+     - final with the ECO
+     - +240.5
+     - +376.9
+     - 0
+     - -0.4 (shift TT, sign-off)
+     - 0
+     - 0
+     - -
+   * - T-13
+     - svr
+     - final with the ECO (15 ps)
+     - +239.2
+     - +380.5
+     - 0
+     - +5.6 (shift FF, sign-off)
+     - 0
+     - 0
+     - 68,499 cells
+
+T-5, T-8, T-9, T-11 and T-12 are in the top closure record; their figures were not kept for this table in full.
+
 Records of the runs above:
 
 .. toctree::
@@ -132,3 +175,5 @@ Records of the runs above:
    top_route
    top_targets
    top_signoff
+   top_closure
+   bench_mutants
