@@ -11,4 +11,5 @@ equalizes each with an adaptive 3x3 MIMO FIR.
    specification
    interface
    integration
+   closure
    design_review

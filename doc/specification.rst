@@ -1062,7 +1062,10 @@ and the channels north, south and east of it.
 
 * The converter pins spread along the west edge and the ring. The channels
   west of the hub carry the west column's subcarrier buses (360 to 420 wires
-  against about 500 horizontal tracks) and stay free of top logic.
+  against about 500 horizontal tracks) and stay free of top logic. The
+  placement blockages outside the hub are soft, so clock buffers and repeaters
+  may stand in the channels and the ring, and the synthesized logic is put back
+  into the hub after each placement step.
 * The longest subcarrier bus runs from the hub to the west edges of the west
   column, about 200 um. It sets where the bus registers are placed.
 * The eight SRAMs (8.36 x 28.0 um each, pins on one long edge) stand in a row
@@ -1073,7 +1076,14 @@ and the channels north, south and east of it.
   lanes' M6 pins through M7 straps.
 * Top pins are west for ``clk_core``, ``core_rst_n`` and the converter data,
   east for the FEC port, north for ``axi_clk``, ``half_rst_n`` and the AXI port,
-  and south for scan.
+  and south for scan. ``clk_core`` stands at the middle of the west edge, level
+  with the hub's centre.
+* The root clock mux and the three clock gates behind it stand side by side at
+  the hub's centre, just below the tap banks, so the tree starts at equal
+  distance from the north and south lanes. Clock nets route on M5 to M7.
+* The top's grid has M1 and M2 rails, M5 and M6 straps 5.4 um apart, M7 straps
+  10.8 um apart, and M8 and M9 straps of 2 um for each rail 10.8 um apart. Each
+  tap bank has M5 straps every 2.16 um over its M4 supply pins.
 
 With the plan's lane of 95 x 63 um and a hub of lane size, the outline would be
 
@@ -1196,7 +1206,10 @@ Power and cell budgets
   and 15.4 mV. The top takes the larger share because its power density is the
   higher.
 * Each tap-bank macro is counted at 1.5 mW, 12 mW for the eight.
-* The top is fed from bump sites over its M9 straps.
+* The top is fed from supply sites on its M9 straps: the DSP's grid joins
+  every M9 strap of each rail every 10.8 um along it. The hub draws about
+  8 W/mm2, so the grid over it must be dense; with sites every 43.2 um and
+  straps every 21.6 um the hub dropped 5.4%.
 * Hold buffers stay under 8% of standard-cell area at each level. With the
   placed lane's 3,176 um2 and the top's 6,901 um2 that is about 254 um2 and
   552 um2, or about 4,400 and 9,500 buffers of ``HB1xp67`` (0.058 um2). The
@@ -1237,13 +1250,6 @@ Open items
   most of it the channelizer (about 8,900 of its 10,470 registers). The total at
   T = 2 is about 234,000 to 253,000 placed cells against the requirement's
   242,000.
-* The top's clock tree misses its budgets. On the latest routed top (SS,
-  extracted, without derates) the path to the lane clock pins is 263.6 to
-  370.0 ps against 300 ps, missed at the west lanes 0, 3 and 5, the skew
-  through the hierarchy is about 123 ps against 100 ps, the top's registers sit
-  -48 to +58 ps from the lanes' against 20 ps, and most tap-bank clock pins are
-  not 60 ps ahead of their drivers. The west lanes are fed across the placement
-  blockage west of the hub, where no clock buffer may stand. A buffer site in
-  that channel and leaf-level joins of the tap-bank clocks are the next work.
-  The top's hold-buffer share (2.28%) and SLVT share (4.5%) are within their
-  limits.
+* The top's placed cells grew from 56,268 to 68,499 with the repeaters in the
+  channels and the hold ECO's buffers, 258,299 in all with the lanes against
+  about 242,000.
