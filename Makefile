@@ -67,7 +67,7 @@ lane-taps-%:
 # both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the early
 # sign-off run of each level, the scan shift simulation of the placed lane, and the project's checks on bad inputs.
 .PHONY: ci ci-model ci-bench ci-lane ci-early
-ci: ci-model fourstate targets-lms-loop targets-selftest ci-bench ci-lane ci-early
+ci: ci-model fourstate targets-lms-loop targets-selftest hold-report-selftest views-check-selftest ci-bench ci-lane ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
