@@ -143,11 +143,14 @@ $(1)-grt: $$($(1)_INPUTS) $$($(1)_LATER)
 	$$($(1)_ORFS) $$($(1)_RESULTS)/5_1_grt.odb
 
 # A level with an ECO ($(1)_ECO names its make target) has it run on the filled database before the final report.
+# The flow merges the GDS again at every call of its finish target, with a new date inside, and sign-off ties a
+# level's run to its GDS by checksum, so finish is called only when the final DEF is out of date or the GDS missing.
 $(1)-route: $$($(1)_INPUTS) $$($(1)_LATER)
 	mkdir -p $$($(1)_STAGES)
 	$$(if $$($(1)_ECO),$$($(1)_ORFS) $$($(1)_RESULTS)/6_1_fill.odb)
 	$$(if $$($(1)_ECO),$$(MAKE) --no-print-directory $$($(1)_ECO))
-	$$($(1)_ORFS) finish
+	if ! $$($(1)_ORFS) -q $$($(1)_RESULTS)/6_final.def || [ ! -f $$($(1)_RESULTS)/6_final.gds ]; then \
+	  $$($(1)_ORFS) finish; fi
 	cmp -s $$($(1)_RESULTS)/6_final.gds $$($(1)_STAGES)/6_final.gds || cp $$($(1)_RESULTS)/6_final.gds $$($(1)_STAGES)/
 
 # FULL SIGN-OFF
