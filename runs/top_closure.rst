@@ -126,7 +126,8 @@ A trial on T-4 with supply sites along every M9 strap (run I-1) read 3.35% on VD
 below M9 and the banks' own supply were at fault as much as the sites. From T-6 on, M8 and M9 straps of each rail
 stand 10.8 um apart and are 2 um wide, each tap bank has M5 straps every 2.16 um joined to its M4 pins and the
 core's M6, and the DSP's grid joins every M9 strap every 10.8 um. The drop maps (scale 0 to 2.2%, white above)
-are in ``doc/figures``: ``svr_drop_vdd_t4.png`` and ``svr_drop_vdd_t6.png``, and the same for VSS.
+are in ``doc/figures``: ``svr_drop_vdd_t4.png`` (T-S1 on T-4) and ``svr_drop_vdd_t13.png`` (T-S2 on
+T-13), and the same for VSS, drawn by ``flow/svr/drop_map.py``.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +152,8 @@ Cost and what was left
 ----------------------
 
 * The top has 68,499 placed cells in T-13 against 56,268 in T-4: repeaters in the channels and 4,271 hold
-  buffers (0.58% of the top's cell area). With the lanes that is 258,299 placed cells against about 242,000.
+  buffers (3.38% of the top's standard-cell area). With the lanes that is 258,299 placed cells against about
+  242,000.
 * 28 logic cells that repair or scan stitching added after the floorplan stand outside the hub, within 40 um of
   it, and 454 synthesized cells stand within 3 um of its edge.
 * The worst setup slack fell from +34.7 to +25.1 ps (func, SS) with the ECO's hold buffers.

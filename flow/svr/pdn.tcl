@@ -6,9 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 and M6 feed the top's own cells. M7 straps run north to south over the whole
-# die and cross the lanes' M6 pins. M8 and M9 carry the supply from the bumps, which stand on the M9 straps. The
-# hub draws about 8 W/mm2, so the M8 and M9 straps of each rail stand 10.8 um apart and are 2 um wide; no signal
-# runs above M7, so they cost no routing.
+# die and cross the lanes' M6 pins. M8 and M9 carry the supply from the sites where the DSP's grid joins the M9
+# straps. The hub draws about 8 W/mm2, so the M8 and M9 straps of each rail stand 10.8 um apart and are 2 um wide.
+# No signal runs above M7, so they cost no routing.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
