@@ -1250,6 +1250,6 @@ Open items
   most of it the channelizer (about 8,900 of its 10,470 registers). The total at
   T = 2 is about 234,000 to 253,000 placed cells against the requirement's
   242,000.
-* The top's placed cells grew from 56,268 to 68,499 with the repeaters in the
-  channels and the hold ECO's buffers, 258,299 in all with the lanes against
+* The top's placed cells grew from 56,252 to 68,483 with the repeaters in the
+  channels and the hold ECO's buffers, 258,283 in all with the lanes against
   about 242,000.

@@ -160,7 +160,48 @@ A dash means the stage was not reached or the figure does not apply.
      - +5.6 (shift FF, sign-off)
      - 0
      - 0
-     - 68,499 cells
+     - 68,483 cells
+
+   * - T-S2
+     - svr
+     - whole sign-off on T-13, recording (fail: stale pending row only)
+     - +25.1
+     - (one figure for both clocks)
+     - 0
+     - +8.6 (func), +5.6 (shift)
+     - 0
+     - 0 judged
+     - 68,483 cells
+   * - C-1
+     - both
+     - make signoff, clean checkout f3cadea (fail: levels, record)
+     - +25.1
+     - -
+     - 0
+     - +5.6 (shift)
+     - 0
+     - 0 judged
+     - -
+   * - L-S6
+     - svr_lane
+     - make signoff, clean checkout a855052 (SIGNOFF PASS)
+     - +80.4
+     - (one figure for both clocks)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,301.5
+   * - T-S3
+     - svr
+     - make signoff, clean checkout a855052 (SIGNOFF PASS)
+     - +25.1
+     - (one figure for both clocks)
+     - 0
+     - +8.6 (func), +5.6 (shift)
+     - 0
+     - 0 judged
+     - 68,483 cells
 
 T-5, T-8, T-9, T-11 and T-12 are in the top closure record; their figures were not kept for this table in full.
 
@@ -177,3 +218,4 @@ Records of the runs above:
    top_signoff
    top_closure
    bench_mutants
+   release

@@ -151,8 +151,8 @@ T-13), and the same for VSS, drawn by ``flow/svr/drop_map.py``.
 Cost and what was left
 ----------------------
 
-* The top has 68,499 placed cells in T-13 against 56,268 in T-4: repeaters in the channels and 4,271 hold
-  buffers (3.38% of the top's standard-cell area). With the lanes that is 258,299 placed cells against about
+* The top has 68,483 placed cells in T-13 against 56,252 in T-4: repeaters in the channels and 4,271 hold
+  buffers (3.38% of the top's standard-cell area). With the lanes that is 258,283 placed cells against about
   242,000.
 * 28 logic cells that repair or scan stitching added after the floorplan stand outside the hub, within 40 um of
   it, and 454 synthesized cells stand within 3 um of its edge.
