@@ -49,7 +49,7 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   STAGE_DIR=$$($(1)_STAGES) SKIP_REPORT_METRICS=1 \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-check $(1)-eqcheck $(1)-early $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-check $(1)-equivalence $(1)-early $(1)-picture
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-signoff $(1)-picture-routed
 
 $(1)-synth: $$($(1)_NETLIST)
@@ -185,7 +185,7 @@ $(1)_EQ := $$($(1)_ROOT)/eqcheck
 $(1)_SCAN_OUTPUTS ?= scan_out
 $(1)_SCAN_LATCHES ?= scan_lockup
 $(1)_EQ_NETLIST ?= $$($(1)_STAGES)/3_3_place_gp.v
-$(1)-eqcheck: $$($(1)_EQ_NETLIST)
+$(1)-equivalence: $$($(1)_EQ_NETLIST)
 	rm -rf $$($(1)_EQ) && mkdir -p $$($(1)_EQ)/in
 	$$(PYTHON) tools/drop_ports.py $$< $$($(1)_EQ)/in/net.v $$($(1)_SCAN_OUTPUTS) --latches $$($(1)_SCAN_LATCHES)
 	cp -r $$($(1)_SYNTH)/stages $$($(1)_EQ)/in/stages
