@@ -8,12 +8,12 @@ include tools/fourstate.mk
 include checks/checks.mk
 include tools/checks.mk
 
-.PHONY: lane-synth lane-place lane-place-ci lane-eqcheck early-lane lane-picture lane-route lane-signoff
+.PHONY: lane-synth lane-place lane-place-ci lane-equivalence early-lane lane-picture lane-route lane-signoff
 
 lane-synth: svr_lane-synth
 lane-place: svr_lane-place
 lane-place-ci: svr_lane-gpl svr_lane-check
-lane-eqcheck: svr_lane-eqcheck
+lane-equivalence: svr_lane-equivalence
 early-lane: svr_lane-early
 lane-picture: svr_lane-picture
 lane-route: svr_lane-route
@@ -38,7 +38,7 @@ top-signoff: svr-signoff
 
 lane-routed-checks: lane-route
 	$(MAKE) --no-print-directory SCAN_STAGE=6_final scan-lane
-	$(MAKE) --no-print-directory svr_lane_EQ_NETLIST=$(svr_lane_STAGES)/6_final.v svr_lane-eqcheck
+	$(MAKE) --no-print-directory svr_lane_EQ_NETLIST=$(svr_lane_STAGES)/6_final.v svr_lane-equivalence
 
 # Scan shift through every chain of the routed top, the four-state reset check, the targets that sign-off does
 # not measure (clock insertion and skew, flat timing of both modes at SS and FF, hold-buffer and SLVT shares) and
@@ -77,7 +77,7 @@ ci-bench:
 	$(SIGNOFF) run signoff/svr.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/svr -j $(THREADS)
 
 ci-lane: lane-place-ci
-	$(MAKE) --no-print-directory svr_lane_EQ_NETLIST=$(svr_lane_STAGES)/3_3_place_gp.v svr_lane-eqcheck
+	$(MAKE) --no-print-directory svr_lane_EQ_NETLIST=$(svr_lane_STAGES)/3_3_place_gp.v svr_lane-equivalence
 	$(MAKE) --no-print-directory SCAN_STAGE=3_3_place_gp scan-lane scan-selftest
 	$(MAKE) --no-print-directory FLOORPLAN_CHECK_STAGE=3_3_place_gp check-floorplan-lane check-floorplan-selftest
 
