@@ -2,6 +2,8 @@
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets of the lane or the top."""
 
 import argparse
+import fnmatch
+import math
 import re
 import sys
 from pathlib import Path
@@ -28,6 +30,23 @@ TOP = {
     "lane": "svr_lane",
     "sram": "fakeregfile_64x64",
 }
+# Spare clusters: their kinds and masters, their share of the level's other logic cells in percent, the halo that
+# keeps them off a macro row, how far a cell may stand from its cluster's centre, and how far a focus cluster may
+# stand outside the box of its registers and from the nearest of them.
+SPARE_KINDS = {"tie": "TIELOx1_ASAP7_75t_L", "inv": "INVx2_ASAP7_75t_L", "buf": "BUFx4_ASAP7_75t_L",
+               "nand2": "NAND2x1_ASAP7_75t_L", "nor2": "NOR2x1_ASAP7_75t_L", "aoi22": "AOI22x1_ASAP7_75t_L",
+               "oai22": "OAI22x1_ASAP7_75t_L", "xor2": "XOR2x1_ASAP7_75t_L", "mux2": "AO22x1_ASAP7_75t_L"}
+SPARE_NAME = re.compile(r"^spare_(\d{3})_(\w+)$")
+SPARE_TIE_NET = "spare_{:03d}_low"
+SPARE_SHARE_PCT = (0.9, 1.5)
+SPARE_HALO = 2.0
+SPARE_RADIUS = 10.0
+SPARE_MARGIN = 5.0
+# The top's register file lies partly in the north channel, which takes no spares, so its clusters stand at the
+# hub's north edge, up to about 12 um from the nearest of its registers.
+SPARE_REACH = 15.0
+SPARE_FIXED_FROM = (3, 5)               # stage 3_5_place_dp
+REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -49,7 +68,7 @@ class Def:
         for x, y, count, step in re.findall(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1"
                                             r"\s+STEP\s+(\d+)\s+\d+", text, re.M):
             self.rows.append((int(x) / self.unit, int(y) / self.unit, int(count) * int(step) / self.unit))
-        self.components = {}
+        self.components, self.statuses = {}, {}
         for body in self.statements(text, "COMPONENTS"):
             match = re.match(r"-\s+(\S+)\s+(\S+)", body)
             place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", body)
@@ -57,6 +76,7 @@ class Def:
             location = None
             if place:
                 location = (int(place.group(2)) / self.unit, int(place.group(3)) / self.unit, place.group(4))
+                self.statuses[name] = place.group(1)
             self.components[name] = (match.group(2), location)
         self.pins = {}
         for body in self.statements(text, "PINS"):
@@ -88,17 +108,28 @@ class Def:
         return [part.strip() for part in re.split(r";\s*\n", match.group(1)) if part.strip().startswith("-")]
 
 
-def lef_sizes(paths):
-    sizes = {}
+def read_lefs(paths):
+    """Sizes of the macros, and the direction and use of each pin."""
+    sizes, pins = {}, {}
     for path in paths:
-        macro = None
+        macro, pin = None, None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                macro, pin = words[1], None
+                pins[macro] = {}
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and pin is None:
                 sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+                pins[macro][pin] = ["INOUT", "SIGNAL"]
+            elif pin and len(words) >= 2 and words[0] == "DIRECTION":
+                pins[macro][pin][0] = words[1]
+            elif pin and len(words) >= 2 and words[0] == "USE":
+                pins[macro][pin][1] = words[1]
+            elif pin and len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                pin = None
+    return sizes, pins
 
 
 def flow_settings(config):
@@ -278,8 +309,267 @@ def check_top(design, sizes, report):
                     f"west of x = {west:.1f} um" + (f", first {inside[0]}" if inside else ""))
 
 
+def hub_slot(design, sizes):
+    """The hub slot between the middle-row lanes and between the north and south rows, a channel off each."""
+    lanes = [box_of(design, sizes, name) for name, (master, location) in design.components.items()
+             if master == TOP["lane"] and location]
+    rows = {}
+    for box in lanes:
+        rows.setdefault(round(box[1]), []).append(box)
+    if len(lanes) != 8 or len(rows) != 3:
+        return None
+    south, middle, north = (rows[y] for y in sorted(rows))
+    if len(middle) != 2:
+        return None
+    west, east = sorted(middle)
+    channel = TOP["channel_um"]
+    return (west[2] + channel, max(box[3] for box in south) + channel, east[0] - channel,
+            min(box[1] for box in north) - channel)
+
+
+def spare_region(box, macros):
+    # A macro row along the region's north or south edge is cut off with its halo, as the spare script does.
+    x0, y0, x1, y1 = box
+    middle = (y0 + y1) / 2
+    for mx0, my0, mx1, my1 in macros:
+        if mx1 <= x0 or mx0 >= x1 or my1 <= y0 or my0 >= y1:
+            continue
+        if my0 > middle:
+            y1 = min(y1, my0 - SPARE_HALO)
+        else:
+            y0 = max(y0, my1 + SPARE_HALO)
+    return x0, y0, x1, y1
+
+
+def check_spares(design, sizes, pins, settings, level, stage, report):
+    spares, strays = {}, []
+    for name, (master, location) in design.components.items():
+        match = SPARE_NAME.match(name)
+        if match and match.group(2) in SPARE_KINDS:
+            spares.setdefault(int(match.group(1)), {})[match.group(2)] = name
+        elif name.startswith("spare_"):
+            strays.append(name)
+    cells = [name for cluster in spares.values() for name in cluster.values()]
+    macros = {name for name, (master, _) in design.components.items() if master in sizes
+              and not re.search(r"_ASAP7_", master)}
+    boxes = {name: box_of(design, sizes, name) for name in cells
+             if design.components[name][1] and design.components[name][0] in sizes}
+
+    def centre(number):
+        placed = [boxes[name] for name in spares[number].values() if name in boxes]
+        return (sum(box[0] + box[2] for box in placed) / (2 * len(placed)),
+                sum(box[1] + box[3] for box in placed) / (2 * len(placed))) if placed else None
+
+    # COUNT
+    try:
+        columns, rows = (int(word) for word in settings["SPARE_GRID"].split())
+        words = settings["SPARE_FOCUS"].split()
+        focus = [(pattern, int(count)) for pattern, count in zip(words[::2], words[1::2])]
+        if len(words) % 2:
+            raise ValueError(settings["SPARE_FOCUS"])
+    except (KeyError, ValueError) as error:
+        report.item("FAIL", "spare_count", f"the flow settings give no SPARE_GRID and SPARE_FOCUS ({error})")
+        return
+    wanted = columns * rows + sum(count for _, count in focus)
+    logic = [name for name, (master, location) in design.components.items() if location and name not in macros
+             and not PHYSICAL.match(master) and name not in cells and name not in strays]
+    share = 100 * len(cells) / len(logic) if logic else 0.0
+    area = sum(sizes[design.components[name][0]][0] * sizes[design.components[name][0]][1] for name in boxes)
+    low, high = SPARE_SHARE_PCT
+    good = len(spares) == wanted and sorted(spares) == list(range(wanted)) and low <= share <= high
+    report.item("PASS" if good else "FAIL", "spare_count",
+                f"{len(spares)} clusters, {len(cells)} cells, {area:.1f} um2; the settings ask {columns} x {rows} "
+                f"+ {' + '.join(str(count) for _, count in focus)} = {wanted} clusters of {len(SPARE_KINDS)} "
+                f"({wanted * len(SPARE_KINDS)} cells); {share:.2f}% of {len(logic)} other placed logic cells, "
+                f"{low}% to {high}%" + ("" if sorted(spares) == list(range(len(spares))) else
+                                        f"; numbers {', '.join(f'{n:03d}' for n in sorted(spares)[:8])} ..."))
+    if not spares:
+        for item in ("spare_clusters", "spare_ties", "spare_spread", "spare_place", "spare_focus", "spare_status"):
+            report.item("FAIL", item, "no spare cells in the layout")
+        return
+
+    # CLUSTERS COMPLETE
+    wrong, faulty = [], set()
+    for number in range(max(wanted, max(spares) + 1)):
+        lacking = sorted(set(SPARE_KINDS) - set(spares.get(number, {})))
+        if lacking:
+            wrong.append(f"spare_{number:03d} lacks {', '.join(lacking)}")
+            faulty.add(number)
+    for number, cluster in sorted(spares.items()):
+        for kind, name in sorted(cluster.items()):
+            if design.components[name][0] != SPARE_KINDS[kind]:
+                wrong.append(f"{name} is {design.components[name][0]}, wants {SPARE_KINDS[kind]}")
+                faulty.add(number)
+    wrong += [f"{name} is no spare kind" for name in sorted(strays)]
+    widest = 0.0
+    for number, cluster in sorted(spares.items()):
+        point = centre(number)
+        for name in cluster.values():
+            if point and name in boxes:
+                box = boxes[name]
+                distance = math.hypot((box[0] + box[2]) / 2 - point[0], (box[1] + box[3]) / 2 - point[1])
+                widest = max(widest, distance)
+                if distance > SPARE_RADIUS:
+                    wrong.append(f"{name} stands {distance:.1f} um from its cluster's centre")
+                    faulty.add(number)
+    report.item("FAIL" if wrong else "PASS", "spare_clusters",
+                f"{len(set(spares) - faulty)} of {len(spares)} clusters complete with the right masters and "
+                f"together, each cell at most {widest:.1f} um from its cluster's centre (at most {SPARE_RADIUS:g})"
+                + (f"; {len(wrong)} faults: {'; '.join(wrong[:5])}" if wrong else ""))
+
+    # TIES AND OPEN OUTPUTS
+    # Every input of a spare, a clock pin among them, hangs on its cluster's tie net, which the tie cell drives
+    # and which reaches nothing else. Outputs reach no pin.
+    pin_net = {}
+    for net, connections in design.nets.items():
+        for connection in connections:
+            pin_net[connection] = net
+    faults = []
+    for number, cluster in sorted(spares.items()):
+        tie_net = SPARE_TIE_NET.format(number)
+        expected = set()
+        for kind, name in sorted(cluster.items()):
+            master = design.components[name][0]
+            if master not in pins:
+                faults.append(f"no LEF pins for {master}")
+                continue
+            for pin, (direction, use) in sorted(pins[master].items()):
+                if use in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((name, pin))
+                if direction == "INPUT":
+                    expected.add((name, pin))
+                    if net != tie_net:
+                        faults.append(f"{name} {pin} on {net or 'no net'}, not {tie_net}")
+                elif direction == "OUTPUT" and kind != "tie" and net and len(design.nets[net]) > 1:
+                    faults.append(f"{name} {pin} drives {len(design.nets[net]) - 1} pins on {net}")
+        tie = cluster.get("tie")
+        connections = set(design.nets.get(tie_net, []))
+        if tie and (tie, "L") not in connections:
+            faults.append(f"{tie_net} is not driven by {tie} L")
+        extra = sorted(connections - expected - {(tie, "L")})
+        if extra:
+            faults.append(f"{tie_net} also reaches {' '.join(extra[0])}" + (f" and {len(extra) - 1} more pins"
+                                                                              if len(extra) > 1 else ""))
+    # The same fault in many clusters is named once, with its count.
+    kinds = {}
+    for fault in faults:
+        kinds.setdefault(re.sub(r"spare_\d{3}", "spare_NNN", fault), []).append(fault)
+    named = [f"{kind} in {len(each)} clusters, first {each[0].split()[0]}" if len(each) > 1 else each[0]
+             for kind, each in kinds.items()]
+    report.item("FAIL" if faults else "PASS", "spare_ties",
+                f"{len(faults)} faults in {len(spares)} clusters: inputs on their cluster's tie net, driven by its "
+                f"tie cell, outputs open" + (f"; {'; '.join(named[:5])}" if faults else ""))
+
+    # REGION
+    # The lane takes spares over its core, the top in its hub slot, which the placed lanes define.
+    macro_boxes = [box_of(design, sizes, name) for name in macros if design.components[name][1]]
+    if level == "lane":
+        core = (min(x for x, _, _ in design.rows), min(y for _, y, _ in design.rows),
+                max(x + length for x, _, length in design.rows), max(y for _, y, _ in design.rows) + 0.27) \
+            if design.rows else None
+        slot, where = core, "the core"
+    else:
+        slot, where = hub_slot(design, sizes), "the hub slot"
+    if slot is None:
+        for item in ("spare_spread", "spare_place"):
+            report.item("FAIL", item, f"cannot find {where} in the layout")
+    else:
+        # SPREAD
+        # One cluster or more in each cell of the settings' grid, by the centre of the cluster's cells.
+        x0, y0, x1, y1 = spare_region(slot, macro_boxes)
+        width, height = (x1 - x0) / columns, (y1 - y0) / rows
+        held = {}
+        for number in spares:
+            point = centre(number)
+            if point is None:
+                continue
+            column, row = int((point[0] - x0) // width), int((point[1] - y0) // height)
+            if 0 <= column < columns and 0 <= row < rows:
+                held.setdefault((column, row), []).append(number)
+        empty = [f"column {column} row {row} ({x0 + column * width:.1f} {y0 + row * height:.1f} um)"
+                 for row in range(rows) for column in range(columns) if (column, row) not in held]
+        report.item("FAIL" if empty else "PASS", "spare_spread",
+                    f"{columns * rows - len(empty)} of {columns * rows} cells of a {columns} x {rows} grid over "
+                    f"{x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f} um hold a cluster, at most "
+                    f"{max(map(len, held.values()), default=0)} in one" + (f"; empty: {'; '.join(empty[:4])}"
+                                                                           if empty else ""))
+
+        # PLACE
+        # Every spare within its region, within half a micron for the top's snapped slots, and none over a
+        # macro; in the top that keeps them out of the channels and off the lanes and tap banks.
+        x0, y0, x1, y1 = slot
+        slack = 0.0 if level == "lane" else 0.5
+        outside = [name for name, box in sorted(boxes.items()) if box[0] < x0 - slack or box[1] < y0 - slack
+                   or box[2] > x1 + slack or box[3] > y1 + slack]
+        covered = [name for name, box in sorted(boxes.items()) if any(
+            box[0] < mx1 and box[2] > mx0 and box[1] < my1 and box[3] > my0 for mx0, my0, mx1, my1 in macro_boxes)]
+        unplaced = sum(1 for name in cells if not design.components[name][1])
+        first = ", ".join(f"{name} at {boxes[name][0]:.2f} {boxes[name][1]:.2f}" for name in (outside + covered)[:3])
+        report.item("FAIL" if outside or covered or unplaced else "PASS", "spare_place",
+                    f"{len(outside)} spare cells outside {where} ({x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f} um), "
+                    f"{len(covered)} over a lane or macro, {unplaced} unplaced" + (f"; {first}" if first else ""))
+
+    # FOCUS
+    # The clusters after the grid belong to the focus patterns in the order of the settings. Each stands within
+    # the box of its pattern's registers, widened by a few microns, and near one of those registers.
+    lines, short = [], False
+    number = columns * rows
+    for pattern, count in focus:
+        registers = [box_of(design, sizes, name) for name, (master, location) in design.components.items()
+                     if location and REGISTER.match(master) and not SPARE_NAME.match(name)
+                     and fnmatch.fnmatchcase(name, pattern)]
+        own = range(number, number + count)
+        number += count
+        if not registers:
+            lines.append(f"{pattern} matches no register")
+            short = True
+            continue
+        bx0, by0 = min(box[0] for box in registers), min(box[1] for box in registers)
+        bx1, by1 = max(box[2] for box in registers), max(box[3] for box in registers)
+        near, far, reach = [], [], 0.0
+        for n in own:
+            point = centre(n) if n in spares else None
+            if point is None:
+                far.append(f"spare_{n:03d} missing")
+                continue
+            distance = min(math.hypot(point[0] - (box[0] + box[2]) / 2, point[1] - (box[1] + box[3]) / 2)
+                           for box in registers)
+            reach = max(reach, distance)
+            inside = (bx0 - SPARE_MARGIN <= point[0] <= bx1 + SPARE_MARGIN and
+                      by0 - SPARE_MARGIN <= point[1] <= by1 + SPARE_MARGIN)
+            if inside and distance <= SPARE_REACH:
+                near.append(n)
+            else:
+                far.append(f"spare_{n:03d} at {point[0]:.1f} {point[1]:.1f} um, {distance:.1f} um from the nearest")
+        short |= len(near) < count
+        lines.append(f"{pattern} {len(near)} of {count} clusters near its {len(registers)} registers "
+                     f"({bx0:.1f} {by0:.1f} {bx1:.1f} {by1:.1f} um), nearest register at most {reach:.1f} um "
+                     f"away" + (f", off: {'; '.join(far[:3])}" if far else ""))
+    report.item("FAIL" if short else "PASS", "spare_focus",
+                ("; ".join(lines) or "no focus pattern in the settings")
+                + f" (within {SPARE_MARGIN:g} um of the box and {SPARE_REACH:g} um of a register)")
+
+    # STATUS
+    # Placed at global placement, fixed from detailed placement on.
+    statuses = {}
+    for name in cells:
+        statuses.setdefault(design.statuses.get(name, "none"), []).append(name)
+    step = re.match(r"^(\d+)_(\d+)?", stage)
+    if not step:
+        report.item("FAIL", "spare_status", f"cannot tell the stage from '{stage}'; give --stage")
+    else:
+        want = "FIXED" if (int(step.group(1)), int(step.group(2) or 0)) >= SPARE_FIXED_FROM else "PLACED"
+        other = sorted(name for status, names in statuses.items() if status != want for name in names)
+        report.item("FAIL" if other else "PASS", "spare_status",
+                    f"{', '.join(f'{len(names)} {status}' for status, names in sorted(statuses.items()))}, "
+                    f"{stage} wants {want}" + (f"; first {other[0]}" if other else ""))
+
+
 def check_chains(design, targets, report, open_scan):
-    flops = [name for name, (master, _) in design.components.items() if master.startswith("SDFH")]
+    # A spare flop would stand outside the chains, with every input tied low.
+    flops = [name for name, (master, _) in design.components.items()
+             if master.startswith("SDFH") and not SPARE_NAME.match(name)]
     if not flops:
         report.item("FAIL", "scan_flops", "no scan flop in the design")
         return
@@ -367,6 +657,7 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--floorplan-def", help="the level's floorplan DEF, by which the lane's outline was sized")
+    parser.add_argument("--stage", help="the flow stage of the DEF, such as 3_5_place_dp; by default its file name")
     parser.add_argument("--open-scan", action="store_true",
                         help="report unstitched chains as OPEN instead of FAIL, for a layout from before stitching")
     args = parser.parse_args()
@@ -374,7 +665,7 @@ def main():
     try:
         design = Def(args.def_path)
         floorplan = Def(args.floorplan_def) if args.floorplan_def else None
-        sizes = lef_sizes(args.lef)
+        sizes, pins = read_lefs(args.lef)
         settings = flow_settings(args.config)
     except (OSError, AttributeError, ValueError) as error:
         print(f"FAIL read: {error}")
@@ -387,6 +678,7 @@ def main():
         check_lane(design, sizes, report, floorplan)
     else:
         check_top(design, sizes, report)
+    check_spares(design, sizes, pins, settings, args.level, args.stage or Path(args.def_path).stem, report)
     check_chains(design, targets, report, args.open_scan)
 
     counts = report.counts

@@ -1121,6 +1121,72 @@ Snapped to the M4 track pitch, the ring is 27.12 um and the die
 1.4 +- 0.05. A first floorplan with a 12 um ring all round was
 366.34 x 231.07 um (1.585:1).
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a functional fix found after hand-off
+can be made in the metal layers alone. Like the tap and fill cells they are
+physical cells, which serve no function until an ECO wires them in. They come
+in clusters of nine cells, enough for a small fix such as a changed enable
+term, a mux on a register input or an inverted bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Serves as
+   * - ``spare_NNN_inv``, ``spare_NNN_buf``
+     - INVx2, BUFx4
+     - inverter, buffer or repeater
+   * - ``spare_NNN_nand2``, ``spare_NNN_nor2``
+     - NAND2x1, NOR2x1
+     - two-input gate
+   * - ``spare_NNN_aoi22``, ``spare_NNN_oai22``
+     - AOI22x1, OAI22x1
+     - complex gate
+   * - ``spare_NNN_xor2``
+     - XOR2x1
+     - parity or compare bit
+   * - ``spare_NNN_mux2``
+     - AO22x1
+     - two-input mux with the cluster's inverter
+   * - ``spare_NNN_tie``
+     - TIELOx1
+     - drives ``spare_NNN_low``, which ties every input of the cluster low
+
+The kit has no two-input mux cell outside its reduced-drive set, which the flow
+does not use, so the AO22 serves with an inverter. The set has no spare flop.
+A scan flop with its clock pin tied low is an unclocked register to the
+sign-off command, which fails its constraint check on it (run L-S7 in the lane's
+run record), so a fix that needs a new register remains an all-layer change.
+
+We size the set at about 1% of each level's placed cells. The lane places
+23,725 cells, so it takes 27 clusters (243 cells, 26.4 um2). The top places
+68,483 cells of its own, so it takes 76 clusters (684 cells, 74.2 um2).
+
+* The spares are created after the first global placement, once the scan
+  chains are stitched, so no chain runs through them. The placement script
+  finds where to put them by query: one cluster at the centre of each cell of
+  an even grid over the region, and more beside the logic that is most likely
+  to change, each at the centre of one slice (by x) of that logic's registers.
+* The lane's region is its core, with a 5 x 3 grid, six clusters beside the
+  lane register file (``u_regs``) and six beside the LMS engine (``u_lms``).
+* The top's region is the hub slot below the tap-bank row and its 2 um halo,
+  with a 12 x 4 grid, 14 clusters beside the register file (``u_axi_regs``)
+  and 14 beside the tap control (``u_tap_ctrl``). No spare stands in a
+  channel, the ring or the tap-bank row.
+* Every input of a cluster is tied low by its own tie cell and every output is
+  left open. An ECO disconnects the inputs that it needs from
+  ``spare_NNN_low``.
+* Detailed placement legalizes the spares, which are then fixed. The cells
+  and their tie nets are marked dont_touch, so timing repair leaves them alone.
+* The spares do not change the outline, which the floorplan script derives
+  from the synthesized netlist. In the lane they take 0.5% of the core, so
+  placement utilization rises by that much (see the lane's run record).
+* The floorplan check holds the count, the contents and ties of each cluster
+  and the spread over the grid at both levels.
+
 Port budgets
 ------------
 

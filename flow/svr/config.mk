@@ -46,6 +46,14 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(abspath $(TOP_DIR)/repair_placed.tcl)
 export TNS_END_PERCENT = 100
 
+# SPARE CELLS
+# 76 clusters of nine cells, 1% of the top's own placed cells, all in the hub below the tap banks: an even 12 x 4
+# grid, and 14 more each beside the register file and the tap control.
+export SPARE_REGION = svr_hub
+export SPARE_REGION_FILE = $(SVR_FLOORPLAN_TCL)
+export SPARE_GRID = 12 4
+export SPARE_FOCUS = u_axi_regs.* 14 u_tap_ctrl.* 14
+
 # CLOCK TREE
 # BUFx12f cells, as in the lane. The tree builder balances the top's registers against the lanes' clock pins
 # with the insertion that the lane's views carry. The tap banks' clock pins are taken off before the tree and

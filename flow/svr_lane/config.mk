@@ -37,6 +37,13 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/after_detail_place.tcl
 export TNS_END_PERCENT = 100
 
+# SPARE CELLS
+# 27 clusters of nine cells, 1% of the placed cells: an even 5 x 3 grid over the core, and six more each beside
+# the register file and the LMS registers.
+export SPARE_REGION = core
+export SPARE_GRID = 5 3
+export SPARE_FOCUS = u_regs.* 6 u_lms.* 6
+
 # CLOCK TREE
 # BUFx12f cells on M4 to M6, within the lane's budgets of 240 ps insertion and 60 ps skew across both
 # branches. Timing repair follows the tree in after_cts.tcl, once the port budgets have been read again against

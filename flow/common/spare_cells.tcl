@@ -1,0 +1,180 @@
+# SPARE CELLS
+# Clusters of spare gates for metal-only fixes after hand-off. They are added after the first
+# global placement, once the chains are stitched, so that no chain passes through them. Every input is tied low by
+# the cluster's own tie cell and every output is left open. Detailed placement legalizes them, and they are fixed
+# afterwards. The cells and their tie nets are dont_touch, so repair leaves them alone. There is no spare flop,
+# because sign-off takes a register whose clock pin is tied as an unclocked register.
+# An ECO script finds them by name: spare_<cluster>_<kind>, with their tie net spare_<cluster>_low.
+
+set spare_kinds {
+  inv   INVx2_ASAP7_75t_L
+  buf   BUFx4_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2  NOR2x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
+  oai22 OAI22x1_ASAP7_75t_L
+  xor2  XOR2x1_ASAP7_75t_L
+  mux2  AO22x1_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+
+proc spare_box_um {box unit} {
+  list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}] \
+    [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]
+}
+
+# REGION
+# The level names the area that takes spares: its core, or a box that its floorplan script defines. The even grid
+# leaves out a macro row along the region's north or south edge with its halo. Clusters beside the logic may stand
+# between the macros of such a row, never on a macro or its halo.
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set halo 2.0
+if {$::env(SPARE_REGION) eq "core"} {
+  set region [spare_box_um [$block getCoreArea] $unit]
+} else {
+  uplevel #0 [list source $::env(SPARE_REGION_FILE)]
+  set region [set ::$::env(SPARE_REGION)]
+}
+lassign $region x0 y0 x1 y1
+lassign $region outer_x0 outer_y0 outer_x1 outer_y1
+set middle [expr {($y0 + $y1) / 2}]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [spare_box_um [$inst getBBox] $unit] mx0 my0 mx1 my1
+  if {$mx1 <= $outer_x0 || $mx0 >= $outer_x1 || $my1 <= $outer_y0 || $my0 >= $outer_y1} continue
+  lappend keepouts [list [expr {$mx0 - $halo}] [expr {$my0 - $halo}] [expr {$mx1 + $halo}] [expr {$my1 + $halo}]]
+  if {$my0 > $middle} {
+    set y1 [expr {min($y1, $my0 - $halo)}]
+  } else {
+    set y0 [expr {max($y0, $my1 + $halo)}]
+  }
+}
+puts [format "spare region %.2f %.2f %.2f %.2f um" $x0 $y0 $x1 $y1]
+
+# Nearest x at height y that is at least 3 um clear of every keepout, within x0 to x1
+proc spare_free_x {x y x0 x1 keepouts} {
+  set spans [list [list $x0 $x1]]
+  foreach keepout $keepouts {
+    lassign $keepout kx0 ky0 kx1 ky1
+    if {$y < $ky0 || $y > $ky1} continue
+    set cut {}
+    foreach span $spans {
+      lassign $span left right
+      if {$kx0 > $left} { lappend cut [list $left [expr {min($right, $kx0)}]] }
+      if {$kx1 < $right} { lappend cut [list [expr {max($left, $kx1)}] $right] }
+    }
+    set spans $cut
+  }
+  set best ""
+  foreach span $spans {
+    lassign $span left right
+    if {$right - $left < 6.0} continue
+    set candidate [expr {min(max($x, $left + 3.0), $right - 3.0)}]
+    if {$best eq "" || abs($candidate - $x) < abs($best - $x)} { set best $candidate }
+  }
+  if {$best eq ""} { error "spare cells: no free span at y $y" }
+  return $best
+}
+
+# CLUSTER POINTS
+# An even grid over the region, and more clusters next to the logic that is most likely to change, each at the
+# centre of one slice (by x) of that logic's registers, moved into the region and clear of its macros.
+set points {}
+lassign $::env(SPARE_GRID) columns rows
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend points [list [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $columns}] \
+      [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $rows}]]
+  }
+}
+foreach {pattern count} $::env(SPARE_FOCUS) {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst isPlaced]} {
+      lassign [spare_box_um [$inst getBBox] $unit] ix0 iy0 ix1 iy1
+      lappend found [list [expr {($ix0 + $ix1) / 2}] [expr {($iy0 + $iy1) / 2}]]
+    }
+  }
+  if {[llength $found] < $count} {
+    error "spare cells: $pattern matches [llength $found] placed cells, fewer than its $count clusters"
+  }
+  set found [lsort -real -index 0 $found]
+  for {set slice 0} {$slice < $count} {incr slice} {
+    set part [lrange $found [expr {$slice * [llength $found] / $count}] \
+      [expr {($slice + 1) * [llength $found] / $count - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $part {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set x [expr {min(max($sum_x / [llength $part], $outer_x0 + 3.0), $outer_x1 - 3.0)}]
+    set y [expr {min(max($sum_y / [llength $part], $outer_y0 + 1.5), $outer_y1 - 1.5)}]
+    lappend points [list [spare_free_x $x $y $outer_x0 $outer_x1 $keepouts] $y]
+  }
+}
+
+# CLUSTERS
+# Each cluster stands in one row, its cells side by side from the point, and the legalizer spreads it.
+set rows_db [$block getRows]
+set site_width [[[lindex $rows_db 0] getSite] getWidth]
+set tie_master [[ord::get_db] findMaster $spare_tie]
+set cluster 0
+foreach point $points {
+  lassign $point x y
+  set name [format "spare_%03d" $cluster]
+  set width 0
+  foreach {kind master_name} $spare_kinds {
+    set width [expr {$width + [[[ord::get_db] findMaster $master_name] getWidth]}]
+  }
+  set width [expr {$width + [$tie_master getWidth]}]
+
+  # Rows are cut around macros and lanes, so the row is the nearest segment that holds the point's x.
+  set row_at ""
+  set best 0
+  set px [expr {round($x * $unit)}]
+  set py [expr {round($y * $unit)}]
+  foreach row $rows_db {
+    set box [$row getBBox]
+    if {$px < [$box xMin] || $px >= [$box xMax] || [$box xMax] - [$box xMin] < $width} continue
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {$row_at eq "" || $distance < $best} {
+      set row_at $row
+      set best $distance
+    }
+  }
+  if {$row_at eq ""} { error "spare cells: no row at $x $y" }
+  set box [$row_at getBBox]
+  set left [expr {min($px - $width / 2, [$box xMax] - $width)}]
+  set left [expr {max($left, [$box xMin])}]
+  set left [expr {[$box xMin] + ($left - [$box xMin]) / $site_width * $site_width}]
+
+  set tie_net [odb::dbNet_create $block ${name}_low]
+  set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+  [$tie findITerm L] connect $tie_net
+  set cells [list $tie]
+  foreach {kind master_name} $spare_kinds {
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master ${name}_$kind]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        [$inst findITerm [$mterm getName]] connect $tie_net
+      }
+    }
+    lappend cells $inst
+  }
+  foreach inst $cells {
+    $inst setOrient [$row_at getOrient]
+    $inst setLocation $left [$box yMin]
+    $inst setPlacementStatus PLACED
+    set left [expr {$left + [[$inst getMaster] getWidth]}]
+    $inst setDoNotTouch 1
+  }
+  $tie_net setDoNotTouch 1
+  incr cluster
+}
+global_connect
+puts "spare cells: $cluster clusters, [expr {$cluster * ([llength $spare_kinds] / 2 + 1)}] cells"
+
