@@ -76,12 +76,10 @@ targets-flat: $(foreach mode,$(TARGETS_MODES),$(foreach corner,SS FF,$(TARGETS_D
 	$(PYTHON) checks/timing_targets.py --blocks $(TARGETS_LANE_COPIES) $^
 
 # REPORT FIGURES
-# Hold-buffer share and hold slack of the four path groups at SS, TT and FF, for each level.
-targets-figures: $(TARGETS_DIR)/svr_lane/cells.json $(TARGETS_DIR)/svr/cells.json $(call targets_timing_files,svr_lane) \
-  $(call targets_timing_files,svr)
+# Hold-buffer and SLVT shares of each level, for the results table. Hold slack by path group is the hold report's.
+targets-figures: $(TARGETS_DIR)/svr_lane/cells.json $(TARGETS_DIR)/svr/cells.json
 	$(PYTHON) checks/figures.py --out $(TARGETS_DIR)/figures.rst \
-	  --level svr_lane $(TARGETS_DIR)/svr_lane/cells.json $(TARGETS_DIR)/svr_lane \
-	  --level svr $(TARGETS_DIR)/svr/cells.json $(TARGETS_DIR)/svr
+	  --level svr_lane $(TARGETS_DIR)/svr_lane/cells.json --level svr $(TARGETS_DIR)/svr/cells.json
 
 # SELF-TEST
 # Each judge is seen to fail on the bad inputs in tests/cases/targets_*, and the LMS harness on a late loop.
@@ -121,7 +119,9 @@ hold-report: $(call hold_report_files,svr_lane) $(call hold_report_files,svr)
 	$(PYTHON) checks/hold_report.py --rst $(HOLD_REPORT_DIR)/hold_report.rst --json $(HOLD_REPORT_DIR)/hold_report.json \
 	  $(call hold_level_args,svr_lane) $(call hold_level_args,svr)
 
-# The case's reports lack a group, a corner and the tap-bank paths, and one has a line that is no report line.
+# The case's reports lack a group, a corner and the tap-bank paths, one has a line that is no report line, and two
+# count tap-bank paths as crossings: the read data as clk_core to clk_half and the read address as clk_half to
+# clk_core. The top's func report at FF is a good one and must pass.
 hold-report-selftest:
 	mkdir -p $(HOLD_REPORT_DIR)/selftest
 	! $(PYTHON) checks/hold_report.py --rst $(HOLD_REPORT_DIR)/selftest/hold_report.rst \
@@ -135,4 +135,7 @@ hold-report-selftest:
 	grep -q '^FAIL svr_lane:shift_FF: no report' $(HOLD_REPORT_DIR)/selftest/judge.txt
 	grep -q '^FAIL svr:func_SS: no path reached the tap-bank pins' $(HOLD_REPORT_DIR)/selftest/judge.txt
 	grep -q '^FAIL svr:shift_SS:[0-9]*: unparsed line' $(HOLD_REPORT_DIR)/selftest/judge.txt
+	grep -q '^FAIL svr:func_SS: group core_to_half: worst path starts at the tap-bank pin' $(HOLD_REPORT_DIR)/selftest/judge.txt
+	grep -q '^FAIL svr:func_TT: group half_to_core: worst path ends at the tap-bank pin' $(HOLD_REPORT_DIR)/selftest/judge.txt
+	! grep -q '^FAIL svr:func_FF' $(HOLD_REPORT_DIR)/selftest/judge.txt
 	test ! -e $(HOLD_REPORT_DIR)/selftest/hold_report.rst

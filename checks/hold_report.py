@@ -19,10 +19,11 @@ TABLE_GROUPS = [
     ("shift", "scan_shift", "Scan shift (scan_clk)"),
 ]
 MODE_GROUPS = {
-    "func": ["core_to_half", "half_to_core", "all_paths", "sram_pins", "sram_read", "sram_write"],
+    "func": ["core_to_half", "half_to_core", "all_paths", "sram_pins", "sram_read", "sram_write", "sram_output"],
     "shift": ["scan_shift", "all_paths"],
 }
-SRAM_GROUPS = {"sram_pins", "sram_read", "sram_write"}
+SRAM_GROUPS = {"sram_pins", "sram_read", "sram_write", "sram_output"}
+CROSSING_GROUPS = {"core_to_half", "half_to_core"}
 NO_SRAM = "no path: the lane holds no SRAM"
 
 # Clocks that the worst path of a group must launch from and be captured by; None leaves the side free
@@ -31,8 +32,13 @@ GROUP_CLOCKS = {
     "half_to_core": (HALF_CLOCKS, {"clk_core"}),
     "sram_read": (None, {"clk_core"}),
     "sram_write": (None, HALF_CLOCKS),
+    "sram_output": ({"clk_core"}, None),
     "scan_shift": ({"scan_clk"}, {"scan_clk"}),
 }
+
+# Ends of a path of which one must be at a tap bank, for each tap-bank group
+SRAM_ENDS = {"sram_pins": ("startpoint", "endpoint"), "sram_read": ("endpoint",), "sram_write": ("endpoint",),
+             "sram_output": ("startpoint",)}
 
 # The kit gives the tap bank one typical view, which every corner takes
 TYPICAL_ONLY = {"fakeregfile_64x64"}
@@ -50,7 +56,8 @@ class ReportError(Exception):
 
 
 def read_report(path):
-    report = {"path": path, "clocks": {}, "macros": {}, "groups": {}, "ended": False}
+    report = {"path": path, "clocks": {}, "macros": {}, "groups": {}, "tap_bank_names": [], "block_names": [],
+              "ended": False}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -66,6 +73,8 @@ def read_report(path):
                     report[key] = words[1]
                 elif key == "clock" and len(words) == 4 and words[2] == "propagated":
                     report["clocks"][words[1]] = int(words[3])
+                elif key in ("tap_bank", "block") and len(words) == 2:
+                    report[f"{key}_names"].append(words[1])
                 elif key == "macro" and len(words) == 3:
                     report["macros"][words[1]] = int(words[2])
                 elif key in ("tap_banks", "unannotated_loaded_drivers", "sram_other_endpoints") and len(words) == 2:
@@ -101,6 +110,10 @@ def read_report(path):
     return report
 
 
+def instance_of(pin):
+    return pin.rpartition("/")[0]
+
+
 def check_report(report, tap_banks):
     """Problems of one session's report, each a sentence."""
     problems = []
@@ -113,6 +126,10 @@ def check_report(report, tap_banks):
         problems.append(f"{report['unannotated_loaded_drivers']} loaded drivers were timed without extracted parasitics")
     if report["tap_banks"] != tap_banks:
         problems.append(f"{report['tap_banks']} tap banks in the netlist, the level holds {tap_banks}")
+    if len(report["tap_bank_names"]) != report["tap_banks"]:
+        problems.append(f"{len(report['tap_bank_names'])} tap banks named, {report['tap_banks']} counted")
+    banks = set(report["tap_bank_names"])
+    macros = banks | set(report["block_names"])
     if report["mode"] == "func" and report["sram_other_endpoints"]:
         problems.append(f"{report['sram_other_endpoints']} tap-bank endpoints are checked by neither rclk nor wclk")
 
@@ -131,6 +148,15 @@ def check_report(report, tap_banks):
             else:
                 problems.append(f"group {group} has no path")
             continue
+        # A path at a tap-bank pin belongs to the tap-bank group alone, and a block pin's to neither crossing
+        if group in CROSSING_GROUPS:
+            for end, words in (("startpoint", "starts"), ("endpoint", "ends")):
+                if instance_of(path[end]) in macros:
+                    kind = "tap-bank" if instance_of(path[end]) in banks else "block"
+                    problems.append(f"group {group}: worst path {words} at the {kind} pin {path[end]}")
+        if group in SRAM_ENDS and not any(instance_of(path[end]) in banks for end in SRAM_ENDS[group]):
+            problems.append(f"group {group}: worst path {path['startpoint']} to {path['endpoint']} is not at a "
+                            "tap bank")
         launch, capture = GROUP_CLOCKS.get(group, (None, None))
         if launch is not None and path["launch_clock"] not in launch:
             problems.append(f"group {group}: worst path launched by {path['launch_clock']}")
@@ -249,8 +275,8 @@ def build_outputs(levels):
             level_data["groups"][group] = group_data
 
         # Figures beside the four groups, kept for the record
-        for mode, group in (("func", "sram_read"), ("func", "sram_write"), ("func", "block_pins"),
-                            ("func", "all_paths"), ("shift", "all_paths")):
+        for mode, group in (("func", "sram_read"), ("func", "sram_write"), ("func", "sram_output"),
+                            ("func", "block_pins"), ("func", "all_paths"), ("shift", "all_paths")):
             values = {}
             for corner in CORNERS:
                 path = sessions[f"{mode}_{corner}"]["groups"].get(group)
@@ -276,9 +302,10 @@ def build_outputs(levels):
         list_table(["Level", "Path group", "Corner", "Slack (ps)", "Failing endpoints", "Endpoint", "Startpoint"],
                    detail_rows, widths=[10, 16, 6, 7, 7, 30, 30]),
         "\n\n".join(notes + [
-            "Paths that start or end at a lane pin of the top are left out of the two crossing groups, because the "
-            "lane's timing view refers every pin to its clk_core pin. The JSON file keeps their worst path as "
-            "block_pins.",
+            "A path that starts or ends at a tap-bank pin is counted in the tap-bank group alone, the read address "
+            "from clk_half registers included. Paths that start or end at a lane pin of the top are left out of the "
+            "two crossing groups, because the lane's timing view refers every pin to its clk_core pin. The JSON "
+            "file keeps their worst path as block_pins.",
         ]),
         "\n".join(["Measured on:", ""] + sources),
     ])

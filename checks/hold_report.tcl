@@ -27,6 +27,11 @@ dict for {master count} $macro_count {
 }
 set tap_banks [get_cells -quiet -filter "ref_name == [lindex $macro_masters 0]" *]
 puts $results "tap_banks [llength $tap_banks]"
+set banks [dict create]
+foreach bank $tap_banks {
+  dict set banks [get_full_name $bank] 1
+  puts $results "tap_bank [get_full_name $bank]"
+}
 
 # Hardened blocks are every other macro. Their timing views refer every pin to the block's clock pin, whatever
 # register inside captures or launches it.
@@ -34,6 +39,7 @@ set blocks [dict create]
 foreach cell [get_cells *] {
   if {[is_macro_cell $cell] && [get_property $cell ref_name] ni $macro_masters} {
     dict set blocks [get_full_name $cell] 1
+    puts $results "block [get_full_name $cell]"
   }
 }
 
@@ -94,9 +100,18 @@ proc write_group {name paths} {
   puts $::paths "WORST HOLD PATH OF $name\n$text"
 }
 
-proc at_block {pin} {
+proc instance_of {pin} {
   set name [get_full_name $pin]
-  dict exists $::blocks [string range $name 0 [expr {[string last / $name] - 1}]]
+  string range $name 0 [expr {[string last / $name] - 1}]
+}
+
+proc at_block {pin} {
+  dict exists $::blocks [instance_of $pin]
+}
+
+proc at_macro {pin} {
+  set instance [instance_of $pin]
+  expr {[dict exists $::blocks $instance] || [dict exists $::banks $instance]}
 }
 
 proc block_paths {paths keep} {
@@ -111,6 +126,41 @@ proc endpoint_paths {args} {
   find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 {*}$args
 }
 
+# Register clock pins and input ports of the level's own logic, where a crossing path may start
+proc own_starts {} {
+  set starts [all_inputs -no_clocks]
+  foreach clock_pin [all_registers -clock_pins] {
+    if {![is_macro_cell [get_cells -of_objects $clock_pin]]} {
+      lappend starts $clock_pin
+    }
+  }
+  return $starts
+}
+
+# A crossing path starts and ends in the level's own logic. Where the worst path to an endpoint starts at a
+# macro pin, the endpoint is timed again from the own logic's starts alone, so that a path behind it is not lost.
+proc crossing_paths {from to} {
+  set names [lmap clock $from { get_name $clock }]
+  set kept {}
+  set again {}
+  foreach path [endpoint_paths -from $from -to $to] {
+    if {[at_macro [get_property $path endpoint]]} continue
+    if {[at_macro [get_property $path startpoint]]} {
+      lappend again [get_property $path endpoint]
+    } else {
+      lappend kept $path
+    }
+  }
+  if {[llength $again]} {
+    foreach path [endpoint_paths -from [own_starts] -to $again] {
+      if {[get_name [get_property $path startpoint_clock]] in $names} {
+        lappend kept $path
+      }
+    }
+  }
+  return $kept
+}
+
 # clk_half reaches the FEC decoder and the AXI4-Lite master as fec_clk and axi_clk, which count with it.
 set half_family [get_clocks -quiet {clk_half fec_clk axi_clk}]
 
@@ -118,23 +168,24 @@ if {$::env(TIMING_MODE) eq "shift"} {
   write_group scan_shift [endpoint_paths -to [get_clocks scan_clk]]
   write_group all_paths [endpoint_paths]
 } else {
-  # A path that starts or ends at a block pin is left out of both crossing groups, since the block's view names
-  # clk_core for pins that its clk_half registers serve. Those paths are reported as a group of their own.
+  # The crossing groups leave out every path that starts or ends at a macro pin. A tap-bank pin's path is in the
+  # tap-bank group, the read address from clk_half registers too. A block's view names clk_core for pins that its
+  # clk_half registers serve, so block-pin paths are reported as a group of their own.
   set core [get_clocks clk_core]
-  set core_to_half [endpoint_paths -from $core -to $half_family]
-  set half_to_core [endpoint_paths -from $half_family -to $core]
-  write_group core_to_half [block_paths $core_to_half 0]
-  write_group half_to_core [block_paths $half_to_core 0]
+  write_group core_to_half [crossing_paths $core $half_family]
+  write_group half_to_core [crossing_paths $half_family $core]
   set every [endpoint_paths]
   write_group all_paths $every
   if {[dict size $blocks]} {
     write_group block_pins [block_paths $every 1]
   }
 
-  # Tap-bank pins, split by the macro clock pin that checks them: rclk for the read port, wclk for the write port
+  # Tap-bank inputs, split by the macro clock pin that checks them: rclk for the read port, wclk for the write
+  # port. The read data leaves the bank at rclk.
   set read_paths {}
   set write_paths {}
   set other_paths {}
+  set output_paths {}
   if {[llength $tap_banks]} {
     set bank_inputs [get_pins -of_objects $tap_banks -filter "direction == input"]
     foreach path [endpoint_paths -to $bank_inputs] {
@@ -144,10 +195,12 @@ if {$::env(TIMING_MODE) eq "shift"} {
         default { lappend other_paths $path }
       }
     }
+    set output_paths [endpoint_paths -from $tap_banks]
   }
-  write_group sram_pins [concat $read_paths $write_paths $other_paths]
+  write_group sram_pins [concat $read_paths $write_paths $other_paths $output_paths]
   write_group sram_read $read_paths
   write_group sram_write $write_paths
+  write_group sram_output $output_paths
   puts $results "sram_other_endpoints [llength $other_paths]"
 }
 puts $results "end"

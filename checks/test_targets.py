@@ -133,15 +133,16 @@ def test_missing_group_fails():
 
 # REPORT FIGURES
 
-def test_figures_without_shift_runs_fail(tmp_path):
+def test_figures_without_cell_figures_fail(tmp_path):
     cells = tmp_path / "cells.json"
     cells.write_text(json.dumps({"def": "case.def", "hold_buffers": 3, "hold_buffer_area_um2": 0.2,
-                                 "cell_area_um2": 1000.0, "hold_buffer_pct": 0.02}))
-    for corner in ("SS", "TT", "FF"):
-        shutil.copy(CASES / "targets_timing/flat_good.txt", tmp_path / f"timing_func_{corner}.txt")
+                                 "cell_area_um2": 1000.0, "hold_buffer_pct": 0.02, "cells": 900,
+                                 "slvt_cells": 90, "slvt_pct": 10.0}))
     table = tmp_path / "figures.rst"
-    code, lines = run("figures.py", "--out", table, "--level", "svr", cells, tmp_path)
+    code, lines = run("figures.py", "--out", table, "--level", "svr_lane", tmp_path / "missing.json",
+                      "--level", "svr", cells)
     assert code == 1
-    assert sum(line.startswith("FAIL figures: svr:") and "timing_shift_" in line for line in lines) == 3
-    assert "+8.3" in table.read_text()
+    assert sum(line.startswith("FAIL figures: svr_lane: cell figures could not be read") for line in lines) == 1
+    assert "10.0%" in table.read_text()
     assert "not measured" in table.read_text()
+

@@ -9,10 +9,111 @@ Hold report
 -----------
 
 The report is written by ``make hold-report`` (``checks/hold_report.py``) from the routed netlists and extracted
-parasitics of that run, one timer session for each mode and corner, with the sign-off constraints. The top is
-timed with each lane by its timing view of the same corner, so its rows are estimates, and the lanes' own
-registers are left to the lane's rows. Paths that start or end at a lane pin are counted in neither crossing group
-at the top, because the lane's view refers every pin to its clk_core pin. Hold buffers are the cells that hold
-repair and the hold ECO added, counted by their names.
+parasitics of that run, one timer session for each mode and corner, with the sign-off constraints and propagated
+clocks. It is the only table of hold slack by path group. The top is timed with each lane by its timing view of
+the same corner and each tap bank by the kit's typical view, so its rows are estimates, and the lanes' own
+registers are left to the lane's rows. Hold buffers are the cells that hold repair and the hold ECO added, counted
+by their names.
+
+Path groups
+~~~~~~~~~~~
+
+Each path counts in one group at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Group
+     - Mode
+     - Paths
+   * - clk_core to clk_half
+     - func
+     - Launched by clk_core and captured by clk_half, fec_clk or axi_clk, from a register, latch or input port of
+       the level's own logic to a register or latch of its own. An input port counts with the clock of its
+       budget, so scan_in, which is on clk_core in the functional mode, to the first flop of a chain on clk_half
+       is in this group.
+   * - clk_half to clk_core
+     - func
+     - The same in the other direction.
+   * - Tap-bank (SRAM) pins
+     - func
+     - Every path that ends at a tap-bank input, on the read port (checked at rclk, on clk_core) or on the write
+       port (checked at wclk, on clk_half), and every path from the read data, which leaves the bank at rclk.
+       The read address runs from clk_half registers in the tap control to the read port on clk_core. It is
+       counted here and not as clk_half to clk_core. The lane holds no tap bank.
+   * - Scan shift
+     - shift
+     - Every path captured by scan_clk in the shift mode: flop to flop along the chains, through the lockup
+       latches, and from the input ports, which have a quarter of the scan_clk period in this mode.
+
+Paths that start or end at a lane pin of the top are in neither crossing group, because the lane's timing view
+refers every pin to its clk_core pin, whatever register inside serves it. The lane's own crossings are in the
+lane's rows, and the JSON file keeps the top's worst lane-pin path as ``block_pins``. Where the worst path to an
+endpoint starts at a tap-bank or lane pin, the report times that endpoint again from the level's own registers
+and ports, so that a crossing behind it is still counted. The report fails when a crossing group's worst path
+starts or ends at a tap-bank or lane pin, or when a tap-bank group's worst path does not touch a tap bank.
+
+Release 1.0 counted the read address in both the tap-bank group and the clk_half to clk_core group, while the
+flat timing of ``make targets`` counted it in the tap-bank group alone, so the two tables of the top disagreed.
+The table of ``make targets`` is gone, and its hold-buffer and SLVT shares remain.
+On the layout of 1.0, the rule above gives the following for the top (ps at SS, TT and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Read address in both groups (1.0)
+     - Each path in one group
+   * - clk_half to clk_core
+     - +126.3 / +73.2 / +40.6
+     - +494.3 / +493.8 / +492.6
+   * - Tap-bank (SRAM) pins
+     - +86.2 / +43.8 / +16.3
+     - +58.5 / +43.8 / +16.3
+
+The tap-bank group at SS is now the read data into the tap control (+58.5 ps), which 1.0 counted as clk_core to
+clk_half without changing that group's worst path. The other groups are unchanged.
+
+Why the figures differ from sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command gives one worst hold slack for each mode and corner, for example +8.6 ps in the functional
+mode and +5.6 ps in shift at FF in T-S3. The report's figures differ from it for two reasons.
+
+* The paths differ. Sign-off takes the worst of every hold check of the mode, and each group holds a part of
+  them. In the functional mode the worst path at FF runs from a converter input to its capture flop, both on
+  clk_core, which is in none of the four groups. The JSON file keeps the worst of all paths of each mode as
+  ``all_paths_func`` and ``all_paths_shift``. In the shift mode the scan shift group holds every path, so both figures are of the same kind.
+* The parasitics differ. The report reads the flow's extracted file, and the sign-off command extracts its own
+  from the final layout. Wire capacitances on the clock tree differ by a few percent between the two, so the
+  clock arrivals move by a few ps, and with them the mean arrival that the port budgets are counted from.
+
+Both read each lane by its timing view and each tap bank by its typical view. Neither is flat timing. On the
+layout of 1.0 we ran the top's sessions once more with the sign-off command's own parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Flow's parasitics
+     - Sign-off's parasitics
+     - Sign-off
+   * - Scan shift at SS
+     - +17.7
+     - +15.2
+     - +15.5
+   * - Scan shift at FF
+     - +8.7
+     - +6.7
+     - +5.6
+   * - All functional paths at FF
+     - +10.7
+     - +9.6
+     - +8.6
+
+With the sign-off command's parasitics the worst path is the sign-off's own in each row. We have not traced the
+0.3 to 1.1 ps that remain. The flat timing of ``make targets`` reads the lanes' netlists with their parasitics
+under each copy and judges the worst setup and hold of all paths, without groups.
 
 .. include:: hold_report.rst
