@@ -2,7 +2,9 @@ include tools/flow.mk
 
 $(eval $(call level_flow,svr_lane))
 include tools/top.mk
+include flow/svr/supply.mk
 include tools/views.mk
+include tools/handoff.mk
 include tools/scan.mk
 include tools/fourstate.mk
 include checks/checks.mk
@@ -21,12 +23,12 @@ lane-signoff: svr_lane-signoff
 
 # SIGN-OFF
 # Each level from the RTL to its GDS, the sign-off command, and the project's own checks on the routed netlists,
-# then the hand-off views. Every step runs even when an earlier one fails, so that one run shows every miss; the
-# target fails at the end if any step did. SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
+# then the hand-off views and their timing. Every step runs even when an earlier one fails, so that one run shows
+# every miss; the target fails at the end if any step did. SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 .PHONY: signoff lane-routed-checks top-routed-checks top-route top-signoff
 signoff:
 	@status=0; \
-	for step in lane-signoff lane-routed-checks top-signoff top-routed-checks views; do \
+	for step in lane-signoff lane-routed-checks top-signoff top-routed-checks views handoff-timing; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "== $$step failed"; status=1; }; \
 	done; \
@@ -67,7 +69,8 @@ lane-taps-%:
 # both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the early
 # sign-off run of each level, the scan shift simulation of the placed lane, and the project's checks on bad inputs.
 .PHONY: ci ci-model ci-bench ci-lane ci-early
-ci: ci-model fourstate targets-lms-loop targets-selftest hold-report-selftest views-check-selftest ci-bench ci-lane ci-early
+ci: ci-model fourstate targets-lms-loop targets-selftest hold-report-selftest views-check-selftest \
+  handoff-compare-selftest ci-bench ci-lane ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
