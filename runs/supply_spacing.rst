@@ -1,0 +1,103 @@
+Supply site spacing
+===================
+
+The top's static drop was signed off with the DSP's supply grid joining every M9 strap of each rail every 10.8 um
+along it, 1,541 sites in all. Runs I-2 to I-4 measure what the drop becomes with fewer sites, so that the
+integration notes can state the spacing that the block needs.
+
+Method
+------
+
+``make supply-spacing`` (``flow/svr/supply.mk``) writes a copy of the top's sign-off configuration for each
+spacing with ``flow/svr/bumps.py``, which finds the M9 straps in the routed DEF, and runs the sign-off command's
+drop check on it alone (``signoff run COPY --only ir -j 4``, each run in its own folder). The project's
+configuration is not changed. A wider spacing keeps every second or every fourth site of the signed-off set, so
+the sites stay where the DSP's grid crosses the straps, and the kept set is centred on the strap as near as the
+10.8 um grid allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spacing (um)
+     - Sites along each strap, y (um)
+     - Sites per strap
+     - Sites, VDD + VSS
+   * - 10.8
+     - 6.47 + 10.8 m, m = 0 to 22
+     - 23
+     - 759 + 782
+   * - 21.6
+     - 6.47 + 21.6 m, m = 0 to 11
+     - 12
+     - 396 + 408
+   * - 43.2
+     - 17.27 + 43.2 m, m = 0 to 5
+     - 6
+     - 198 + 204
+
+Every strap of both rails keeps its sites (33 VDD and 34 VSS straps). The power is the sign-off's own, on the
+sustained workload at TT with 1.5 mW for each tap bank.
+
+The runs read the layout of a rebuild of the release 1.0 scripts at commit 5ba08a0, whose sign-off gave SIGNOFF
+PASS at both levels with the figures of T-S3 (drop 1.77% VDD and 1.88% VSS, power 130.55 mW). Each run took about
+7 minutes on 4 threads.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Site spacing (um)
+     - Drop VDD
+     - Drop VSS
+     - Within 2.2%
+   * - I-2
+     - 10.8 (as signed off)
+     - 1.77% (12.4 mV)
+     - 1.88% (13.2 mV)
+     - yes
+   * - I-3
+     - 21.6
+     - 1.92% (13.4 mV)
+     - 1.96% (13.7 mV)
+     - yes
+   * - I-4
+     - 43.2
+     - 2.30% (16.1 mV)
+     - 2.06% (14.4 mV)
+     - no, VDD 0.10% over
+
+The sign-off command's lines::
+
+   I-2  PASS  ir  2 of 2 items passed
+          drop/VDD 1.7693 % (at most 2.2), 12.4 mV at _060038_ (172.476, 140.67)
+          drop/VSS 1.881 % (at most 2.2), 13.2 mV at clkbuf_2_1__f__011904_ (172.476, 140.94)
+   I-3  PASS  ir  2 of 2 items passed
+          drop/VDD 1.9166 % (at most 2.2), 13.4 mV at _060038_ (172.476, 140.67)
+          drop/VSS 1.957 % (at most 2.2), 13.7 mV at clkbuf_2_1__f__011904_ (172.476, 140.94)
+   I-4  FAIL  ir  1 of 2 items passed
+          drop/VDD 2.3039 % (at most 2.2), 16.1 mV at _060038_ (172.476, 140.67)
+          drop/VSS 2.0641 % (at most 2.2), 14.4 mV at clkbuf_2_1__f__011904_ (172.476, 140.94)
+
+I-2 repeats the sign-off's figures to the last digit, so the copy of the configuration and the run's own folder
+change nothing but the sites. The worst point of both rails stays in the hub, in the logic between tap banks 2
+and 3, at every spacing. Halving the sites adds 0.15% on VDD and 0.08% on VSS, and halving them again adds
+0.39% and 0.11%. The drop grows far slower than the distance between the sites, so most of it arises below
+M9, in the hub's own grid.
+
+The block needs its sites at most 21.6 um apart along every M9 strap of both rails (804 sites), which leaves
+0.24% of the 2.2%. At 43.2 um VDD misses by 0.10%.
+
+What was not checked
+--------------------
+
+* Spacings between 21.6 and 43.2 um, sites on fewer straps, and sites that are not on the 10.8 um grid.
+* The 1.1 layout. These runs are on the 1.0 layout and are to be repeated on the release's own layout.
+* The drop is static, with every site held at the nominal supply. The DSP's own drop up to the sites, and any
+  difference between the sites, are outside it.
+* The sites are where the DSP's supply grid joins the straps. If the DSP feeds the straps from bumps with no
+  grid of its own between, each site is a bump, and the bumps of each rail would have to stand at most 21.6 um
+  apart along every strap. Whether a package can carry that was not checked, and it stands as a risk for the
+  chip team.
