@@ -96,3 +96,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched after placement"
+
+# The lane's port bench drives one lane from its own pins, so it sees what the top never asks of the lane: an
+# acknowledge with no request, and load words with their valid low between words.
+[[extra_bench]]
+top = "svr_lane_tb"
+files = ["tb/svr_lane_tb.sv"]
+plusargs = ["+test=ports"]
