@@ -250,6 +250,128 @@ Scan shift mode (``shift``, ``scan_mode`` and ``scan_en`` high):
 * With these minimum delays, hold is met at every input in both modes at SS, TT and FF in T-S2. The least hold
   slack of the block is at the converter inputs, +8.6 ps in ``func`` and +5.6 ps in ``shift``, both at FF.
 
+Constraints
+-----------
+
+The hand-off views hold one SDC for each mode of the block, ``svr_func.sdc`` and ``svr_shift.sdc``, and the same
+two for the lane, ``svr_lane_func.sdc`` and ``svr_lane_shift.sdc``. Each is plain SDC. It sources no file and uses
+only commands of the SDC standard, so the chip's timer reads it as it is. The files are written by
+``flow/views/handoff_sdc.tcl`` from the project's sign-off SDC of the same mode, read on the routed layout with its
+extracted parasitics and propagated clocks at SS, TT and FF, and their first lines say so and name the layout.
+
+The sign-off SDC measures the mean clock arrival at the port registers while it is read. The hand-off SDC keeps
+the meaning of every such budget with the standard option ``-reference_pin``, which names the clock pin of one
+register. A timer with propagated clocks then counts the budget from the clock's arrival at that pin. The register
+is the one whose arrival stays nearest the mean of all registers of its clock at SS, TT and FF together, so one
+file serves every corner. The FEC and AXI budgets name no register, since they count from the forwarded clock at
+its own pin. The reference registers of the layout of this release and their arrivals from the clock pin of the
+level, midway between the early and the late edge, are below in ps, with the mean of the registers in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 36 12 12 12
+
+   * - Level
+     - Mode
+     - Clock
+     - Reference register
+     - SS
+     - TT
+     - FF
+   * - svr
+     - func
+     - clk_core
+     - ``u_channelizer.g_component[2].u_pfb.pair_i[0][1][2]$_DFF_P_``
+     - 385.5 (384.4)
+     - 292.9 (293.5)
+     - 242.0 (243.2)
+   * - svr
+     - shift
+     - scan_clk
+     - ``u_channelizer.g_component[2].u_pfb.history_i[2][4][1]$_DFF_P_``
+     - 541.4 (540.3)
+     - 389.9 (390.0)
+     - 305.4 (305.9)
+   * - svr_lane
+     - func
+     - clk_core
+     - ``u_input.line[94]$_DFF_P_``
+     - 152.0 (152.1)
+     - 112.0 (112.0)
+     - 89.6 (89.5)
+   * - svr_lane
+     - func
+     - clk_half
+     - ``u_regs.staging[107]$_DFFE_PP_``
+     - 153.4 (153.4)
+     - 112.8 (112.8)
+     - 90.0 (90.0)
+   * - svr_lane
+     - shift
+     - scan_clk
+     - ``u_regs.staging[61]$_DFFE_PP_``
+     - 152.9 (152.8)
+     - 112.5 (112.4)
+     - 89.8 (89.8)
+
+Each reference register lies within 1.2 ps of the mean at every corner. Counted from the ``clk_core`` pin, the
+converter data may therefore arrive until 385.5 + 376 = 761.5 ps after the clock edge at SS and 242.0 + 376 =
+618.0 ps at FF, and must stay until 385.5 ps and 242.0 ps after it. In shift every port counts from 541.4 ps
+after the scan_clk edge at SS and 305.4 ps at FF.
+
+The lane's SDC states its budgets as shares of the clock period, and the hand-off file holds them as numbers.
+clk_core's period is 941.176 ps and clk_half's 1,882.352 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Lane ports
+     - Mode
+     - Budget
+     - Maximum delay (ps)
+   * - ``sc_data``, ``core_rst_n``
+     - func
+     - 60% of clk_core
+     - 564.706
+   * - ``core_clk_en``, ``half_clk_en``, ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - 50% of clk_core
+     - 470.588
+   * - ``half_rst_n``, clk_half inputs and outputs, ``dec_*``
+     - func
+     - 60% of clk_half
+     - 1,129.411
+   * - ``scan_in``
+     - shift
+     - 62.5% of scan_clk
+     - 5,000
+   * - ``scan_out``
+     - shift
+     - 37.5% of scan_clk
+     - 3,000
+   * - every other port
+     - shift
+     - 50% of scan_clk
+     - 4,000
+
+Every minimum delay of the lane is 0 ps in both modes, and the lane's ``scan_out`` has no setup check in
+``func``.
+
+We timed each level from its hand-off views alone, with the hand-off SDC of each mode, and again with the sign-off
+SDC in the same way (``make handoff-timing``; run record Hand-off timing). The worst setup at SS and hold at SS,
+TT and FF of every port group agree to 0.01 ps. Sign-off times each corner in a session of its own, where the
+sign-off SDC takes the register nearest that corner's mean, which is often another register. Timed that way,
+every figure under 30 ps of slack lies within 1.7 ps of the hand-off's, and every figure under 100 ps within
+3.0 ps. The largest difference, 11.7 ps, is in the hold of the AXI outputs in shift at TT, at 169 ps of slack.
+These differences come from the clock reconvergence credit between the launching register and the reference
+register, which changes with the register.
+
+The sign-off command extracts its own parasitics, while the hand-off SPEF is the flow's. On the same layout
+the block's worst setup in ``func`` at SS is therefore 11.7 ps lower with the hand-off views than in the sign-off
+report, and its worst hold up to 3.8 ps higher (``shift``, SS). The SDC has no part in this, because the sign-off
+SDC gives the same figures on the same views.
+
 Hold at each level
 ------------------
 
@@ -425,6 +547,118 @@ on a latch that opens on the falling edge, so ``scan_out`` changes half a scan_c
      - 3,394
 
 The figures are from the chain lists of T-13 and L-R2.
+
+Timing models
+-------------
+
+The block's Liberty views come as one set for each mode, all with the single cell ``svr``. Each view is written
+from the routed top and its extracted parasitics in a session of its own for each corner and mode, from that
+mode's SDC without its driving cell, with the lanes' views of the same corner and the tap bank's typical view.
+A chip reads the functional set for its functional timing and the shift set for its scan shift timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 12 44
+
+   * - Mode
+     - Files (library names)
+     - Clock pin
+     - Arcs
+   * - ``func``
+     - ``svr_SS.lib``, ``svr_TT.lib``, ``svr_FF.lib`` (``svr_SS``, ``svr_TT``, ``svr_FF``)
+     - ``clk_core``
+     - Setup and hold at the timed inputs, ``scan_in`` included, and clock to output at the timed outputs, with
+       ``scan_out`` on the falling edge
+   * - ``shift``
+     - ``svr_shift_SS.lib``, ``svr_shift_TT.lib``, ``svr_shift_FF.lib`` (``svr_shift_SS``, ``svr_shift_TT``,
+       ``svr_shift_FF``)
+     - ``scan_clk``
+     - The same kinds of arc on scan_clk, which the root mux passes to every register in shift
+
+Every arc of a set refers to its clock pin. ``scan_en`` and ``scan_mode`` have no arcs in either set, because
+both SDCs hold them constant, and the tester changes them with scan_clk stopped. ``fec_clk`` and ``axi_clk``
+appear only as outputs driven from the clock pin, so the FEC and AXI ports must be timed against the forwarded
+clocks from the netlist and SPEF, or from the port budgets above. The setup and hold values already hold the
+SDC's 5% derate, while the delays are given without it, so a chip applies its own OCV to the delays only. The
+early delays stand in the timing groups that carry an ``sdf_cond``.
+
+The scan arcs of the shift models in ps, over the eight chains, at zero input transition and a 5 fF load, with
+5% OCV applied to the delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``scan_in`` setup
+     - ``scan_in`` hold
+     - ``scan_out`` after the falling scan_clk edge (estimate)
+   * - SS
+     - -356 to -299
+     - 404 to 462
+     - 605 to 856
+   * - TT
+     - -258 to -221
+     - 295 to 337
+     - 439 to 636
+   * - FF
+     - -203 to -176
+     - 234 to 266
+     - 344 to 510
+
+A negative setup lets the data arrive after the clock edge at the pin. The figures are from the models of the
+routed top of commit 5ba08a0 (run M-1). We timed the same ports flat, with the lane's netlist and parasitics under every
+copy and the models' SDC, and the models agree with it within 0.05 ps at ``scan_in`` and 1.7 ps at ``scan_out``
+at each corner. The ``scan_out`` figures rest on the lane's view.
+
+The lane has functional views only (``svr_lane_SS.lib``, ``svr_lane_TT.lib``, ``svr_lane_FF.lib``), and these
+serve the top in both modes. In shift the root mux drives every lane's ``clk_core`` pin from scan_clk. The lane's
+view times ``scan_in`` (setup and hold at the lane's first scan flop, which the top's lockup latch feeds) and
+``scan_out`` (from the lane's own lockup latch, on the falling edge) against that pin, whatever the clock's
+period. The lane's ``scan_en`` is constant in shift, so its arcs go unused there. The top's sign-off, its hold
+ECO, the hold report and the shift models above read these views in shift as well.
+
+We checked this on the routed lane and top of commit 5ba08a0 (run M-1). The top was timed in shift with its sign-off SDC
+at SS, TT and FF, once with every lane by its functional view and once flat, and the paths through the scan ports
+of all eight lanes were compared. The table gives the figure with the views minus the flat one, in ps, over the
+eight lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Path
+     - Figure
+     - SS
+     - TT
+     - FF
+   * - Top's lockup latch to the lane's first scan flop
+     - Setup slack
+     - +0.38 to +0.45
+     - +0.25 to +0.47
+     - +0.20 to +0.40
+   * - Top's lockup latch to the lane's first scan flop
+     - Hold slack
+     - -0.59 to -0.51
+     - -0.61 to -0.37
+     - -0.54 to -0.25
+   * - Lane's lockup latch to ``scan_out``
+     - Late arrival
+     - +1.02 to +1.32
+     - +0.76 to +1.26
+     - +0.53 to +1.07
+   * - Lane's lockup latch to ``scan_out``
+     - Early arrival
+     - +0.42 to +0.57
+     - +0.31 to +0.67
+     - +0.20 to +0.57
+
+At ``scan_out`` the arrivals are compared, because the port budget counts from the register clock pin nearest the
+mean scan_clk arrival, and the two sessions choose it from different registers, which moves the required time by
+up to 12.1 ps. Every one of these paths has more than 1,600 ps of slack in both checks, since the lockup latches
+give it half a scan_clk period. A lane shift view written in the same way, from the lane's shift SDC without its
+driving cell, differs from the functional one by at most 0.23 ps at ``scan_out`` at SS and FF, has no
+``scan_en`` arcs, and gives a minimum period at ``clk_core`` of 1,722.6 ps at SS, against 864.7 ps. Both periods
+lie far below the 8,000 ps of scan_clk, so the lane's shift view would add nothing, and it is not delivered.
 
 Power
 -----

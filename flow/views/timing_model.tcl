@@ -1,4 +1,4 @@
-# ROUTED LEVEL AT ONE CORNER
+# ROUTED LEVEL AT ONE CORNER IN ONE MODE
 foreach lef $::env(VIEWS_LEFS) {
   read_lef $lef
 }
@@ -14,6 +14,4 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_SPEF)
 
 # MODEL
-set cell $::env(VIEWS_CELL)
-set corner $::env(VIEWS_CORNER)
-write_timing_model -library_name ${cell}_$corner -cell_name $cell $::env(VIEWS_LIB)
+write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name $::env(VIEWS_CELL) $::env(VIEWS_LIB)
