@@ -12,7 +12,7 @@ TARGETS_LANE_LOGS ?= $(filter-out %.tmp.log,$(wildcard $(svr_lane_WORK)/logs/asa
 TARGETS_TOP_DEF ?= $(svr_STAGES)/6_final.def
 TARGETS_TOP_NETLIST ?= $(svr_STAGES)/6_final.v
 TARGETS_TOP_SPEF ?= $(svr_STAGES)/6_final.spef
-TARGETS_TOP_LOGS ?= $(filter-out %.tmp.log,$(wildcard $(svr_WORK)/logs/asap7/svr/base/*.log))
+TARGETS_TOP_LOGS ?= $(filter-out %.tmp.log,$(wildcard $(svr_WORK)/logs/asap7/svr/base/*.log)) $(svr_ROOT)/eco.log
 TARGETS_LANE_COPIES := 8
 
 # LEVELS

@@ -42,9 +42,7 @@ SPARE_SHARE_PCT = (0.9, 1.5)
 SPARE_HALO = 2.0
 SPARE_RADIUS = 10.0
 SPARE_MARGIN = 5.0
-# The top's register file lies partly in the north channel, which takes no spares, so its clusters stand at the
-# hub's north edge, up to about 12 um from the nearest of its registers.
-SPARE_REACH = 15.0
+SPARE_REACH = 10.0
 SPARE_FIXED_FROM = (3, 5)               # stage 3_5_place_dp
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -497,8 +495,7 @@ def check_spares(design, sizes, pins, settings, level, stage, report):
 
         # PLACE
         # Every spare within its region, within half a micron for the top's snapped slots, and none over a
-        # macro; in the top that keeps them out of the channels and off the lanes and tap banks.
-        x0, y0, x1, y1 = slot
+        # macro; in the top that keeps them out of the channels, off the lanes and out of the tap-bank row.
         slack = 0.0 if level == "lane" else 0.5
         outside = [name for name, box in sorted(boxes.items()) if box[0] < x0 - slack or box[1] < y0 - slack
                    or box[2] > x1 + slack or box[3] > y1 + slack]
@@ -507,18 +504,24 @@ def check_spares(design, sizes, pins, settings, level, stage, report):
         unplaced = sum(1 for name in cells if not design.components[name][1])
         first = ", ".join(f"{name} at {boxes[name][0]:.2f} {boxes[name][1]:.2f}" for name in (outside + covered)[:3])
         report.item("FAIL" if outside or covered or unplaced else "PASS", "spare_place",
-                    f"{len(outside)} spare cells outside {where} ({x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f} um), "
+                    f"{len(outside)} spare cells outside {where} below any macro row ({x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f} um), "
                     f"{len(covered)} over a lane or macro, {unplaced} unplaced" + (f"; {first}" if first else ""))
 
     # FOCUS
     # The clusters after the grid belong to the focus patterns in the order of the settings. Each stands within
-    # the box of its pattern's registers, widened by a few microns, and near one of those registers.
+    # the box of its pattern's registers, widened by a few microns, and near one of those registers. Registers
+    # outside the region count at the nearest point of the region, since no spare may follow them there.
+    region = spare_region(slot, macro_boxes) if slot is not None else None
     lines, short = [], False
     number = columns * rows
     for pattern, count in focus:
         registers = [box_of(design, sizes, name) for name, (master, location) in design.components.items()
                      if location and REGISTER.match(master) and not SPARE_NAME.match(name)
                      and fnmatch.fnmatchcase(name, pattern)]
+        if region is not None:
+            registers = [(min(max(box[0], region[0]), region[2]), min(max(box[1], region[1]), region[3]),
+                          min(max(box[2], region[0]), region[2]), min(max(box[3], region[1]), region[3]))
+                         for box in registers]
         own = range(number, number + count)
         number += count
         if not registers:

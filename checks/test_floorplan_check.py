@@ -138,3 +138,14 @@ def test_layout_without_spares_fails():
     _, items = run_check(CASE)
     assert all(items[name].startswith("FAIL") for name in SPARE_ITEMS)
     assert "0 clusters" in items["spare_count"]
+
+
+def test_spare_between_tap_banks_fails(tmp_path):
+    # The strip between tap banks 0 and 1 holds the tap control's clock leaves, and no spare may stand there.
+    path = spare_layout(tmp_path, "svr.def", edit=lambda text: text.replace(
+        "spare_000_mux2 AO22x1_ASAP7_75t_L + PLACED ( 127656 92610 ) FS",
+        "spare_000_mux2 AO22x1_ASAP7_75t_L + PLACED ( 125010 125010 ) FS"))
+    code, items = run_spares(path, "top")
+    assert code == 1
+    assert items["spare_place"].startswith("FAIL")
+    assert "spare_000_mux2" in items["spare_place"]

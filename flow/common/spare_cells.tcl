@@ -24,9 +24,10 @@ proc spare_box_um {box unit} {
 }
 
 # REGION
-# The level names the area that takes spares: its core, or a box that its floorplan script defines. The even grid
-# leaves out a macro row along the region's north or south edge with its halo. Clusters beside the logic may stand
-# between the macros of such a row, never on a macro or its halo.
+# The level names the area that takes spares: its core, or a box that its floorplan script defines. A macro row
+# along the region's north or south edge is cut off with its halo. No spare stands between the macros of such a
+# row: in the top the strips between the tap banks hold the tap control's clock leaves, and spares there raised a
+# clock slew over its limit (run T-S4).
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set halo 2.0
@@ -37,14 +38,11 @@ if {$::env(SPARE_REGION) eq "core"} {
   set region [set ::$::env(SPARE_REGION)]
 }
 lassign $region x0 y0 x1 y1
-lassign $region outer_x0 outer_y0 outer_x1 outer_y1
 set middle [expr {($y0 + $y1) / 2}]
-set keepouts {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   lassign [spare_box_um [$inst getBBox] $unit] mx0 my0 mx1 my1
-  if {$mx1 <= $outer_x0 || $mx0 >= $outer_x1 || $my1 <= $outer_y0 || $my0 >= $outer_y1} continue
-  lappend keepouts [list [expr {$mx0 - $halo}] [expr {$my0 - $halo}] [expr {$mx1 + $halo}] [expr {$my1 + $halo}]]
+  if {$mx1 <= $x0 || $mx0 >= $x1 || $my1 <= $y0 || $my0 >= $y1} continue
   if {$my0 > $middle} {
     set y1 [expr {min($y1, $my0 - $halo)}]
   } else {
@@ -53,34 +51,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "spare region %.2f %.2f %.2f %.2f um" $x0 $y0 $x1 $y1]
 
-# Nearest x at height y that is at least 3 um clear of every keepout, within x0 to x1
-proc spare_free_x {x y x0 x1 keepouts} {
-  set spans [list [list $x0 $x1]]
-  foreach keepout $keepouts {
-    lassign $keepout kx0 ky0 kx1 ky1
-    if {$y < $ky0 || $y > $ky1} continue
-    set cut {}
-    foreach span $spans {
-      lassign $span left right
-      if {$kx0 > $left} { lappend cut [list $left [expr {min($right, $kx0)}]] }
-      if {$kx1 < $right} { lappend cut [list [expr {max($left, $kx1)}] $right] }
-    }
-    set spans $cut
-  }
-  set best ""
-  foreach span $spans {
-    lassign $span left right
-    if {$right - $left < 6.0} continue
-    set candidate [expr {min(max($x, $left + 3.0), $right - 3.0)}]
-    if {$best eq "" || abs($candidate - $x) < abs($best - $x)} { set best $candidate }
-  }
-  if {$best eq ""} { error "spare cells: no free span at y $y" }
-  return $best
-}
-
 # CLUSTER POINTS
 # An even grid over the region, and more clusters next to the logic that is most likely to change, each at the
-# centre of one slice (by x) of that logic's registers, moved into the region and clear of its macros.
+# centre of one slice (by x) of that logic's registers, moved into the region where that logic lies outside it.
 set points {}
 lassign $::env(SPARE_GRID) columns rows
 for {set row 0} {$row < $rows} {incr row} {
@@ -110,9 +83,14 @@ foreach {pattern count} $::env(SPARE_FOCUS) {
       set sum_x [expr {$sum_x + [lindex $point 0]}]
       set sum_y [expr {$sum_y + [lindex $point 1]}]
     }
-    set x [expr {min(max($sum_x / [llength $part], $outer_x0 + 3.0), $outer_x1 - 3.0)}]
-    set y [expr {min(max($sum_y / [llength $part], $outer_y0 + 1.5), $outer_y1 - 1.5)}]
-    lappend points [list [spare_free_x $x $y $outer_x0 $outer_x1 $keepouts] $y]
+    set x [expr {min(max($sum_x / [llength $part], $x0 + 3.0), $x1 - 3.0)}]
+    set y [expr {min(max($sum_y / [llength $part], $y0 + 1.5), $y1 - 1.5)}]
+    # Slices held at the region's edge would line up along it, so every second and third steps back six and
+    # twelve rows.
+    if {$y == $y1 - 1.5 || $y == $y0 + 1.5} {
+      set y [expr {$y + ($y == $y0 + 1.5 ? 1 : -1) * 1.62 * ($slice % 3)}]
+    }
+    lappend points [list $x $y]
   }
 }
 
