@@ -3,7 +3,7 @@
 # design is timed as sign-off times it: the sign-off constraints of both modes, at SS, TT and FF, on extracted
 # wires. Hold is repaired in both modes at once, so that the shift-mode hold at input ports (which the flow, timing
 # the functional constraints only, leaves alone) and what routing moved get their buffers. Routing and extraction
-# follow each round, and a round that loses is undone. The margin is set in tools/top.mk.
+# follow each round, and a round that loses is undone. The hold margin is set in tools/top.mk.
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
@@ -30,7 +30,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # REPAIR
 remove_fillers
 set extract [list -ext_model_file $::env(ECO_RCX_RULES)]
-repair_routed_timing -rounds 3 -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract -skip_design
+# Setup is repaired with 10 ps in hand, for the difference between the router's extraction and sign-off's (12 ps
+# at the top in run H-1), and with the extra rounds that a narrow miss gets.
+repair_routed_timing -rounds 6 -more_rounds -setup_margin 10 -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args $extract -skip_design
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
