@@ -2,11 +2,15 @@ source [file join [file dirname [info script]] hub_logic.tcl]
 
 # TAP-BANK CLOCKS
 # Each tap bank's clock pin joins the tree net, of the same edge as its old net, whose arrival at the slow
-# corner is nearest 60 ps ahead of the mean arrival at the registers that drive the bank's inputs.
+# corner, with the 20 ps of the bank's own buffer, is nearest 60 ps ahead of the mean arrival at the registers
+# that drive the bank's inputs.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set lead_ps 60.0
+set bank_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set buffer_ps 20.0
+set bank_nets {}
 
 proc tree_nets {net} {
   # Nets below a clock net through buffers and inverters, with the count of inverters on the way
@@ -78,7 +82,7 @@ foreach join $joins {
   # slew of 730 ps.
   foreach item [lrange [tree_nets $choice] 1 end] {
     lassign $item net inversions
-    if {$inversions % 2} continue
+    if {$inversions % 2 || [dict exists $bank_nets [$net getName]]} continue
     set location [driver_location $net]
     if {$location eq ""} continue
     set distance [expr {abs([lindex $location 0] - $macro_x) + abs([lindex $location 1] - $macro_y)}]
@@ -89,7 +93,7 @@ foreach join $joins {
     if {$target eq "" || $distance > $reach} continue
     set arrival [driver_arrival $net]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
-    set gap [expr {abs($arrival - $target)}]
+    set gap [expr {abs($arrival + $buffer_ps - $target)}]
     if {$best eq "" || $gap < $best} {
       set best $gap
       set choice $net
@@ -97,8 +101,22 @@ foreach join $joins {
   }
   if {$best eq "" && $nearest ne ""} { set choice $near_net }
   puts "$name/$clock_pin: target $target ps, joined [$choice getName]"
-  [[$block findInst $name] findITerm $clock_pin] connect $choice
+
+  # The tree was balanced for its registers alone, so the bank's wire, up to 25 um across the strip, would slow
+  # the edges at the registers of the net that it joins (62.6 ps at one, against 60, in run T-S5). The bank gets
+  # a buffer of its own beside that net's driver, which drives the long wire.
+  set buffer [odb::dbInst_create $block $bank_buffer ${name}_${clock_pin}_buffer]
+  set bank_net [odb::dbNet_create $block ${name}_${clock_pin}_clock]
+  $bank_net setSigType CLOCK
+  dict set bank_nets [$bank_net getName] 1
+  [$buffer findITerm A] connect $choice
+  [$buffer findITerm Y] connect $bank_net
+  [[$block findInst $name] findITerm $clock_pin] connect $bank_net
+  lassign [driver_location $choice] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
+global_connect
 estimate_parasitics -placement
 foreach join $joins {
   lassign $join name clock_pin
