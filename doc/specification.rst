@@ -1175,12 +1175,11 @@ We size the set at about 1% of each level's placed cells. The lane places
 * The top's region is the hub slot below the tap-bank row and its 2 um halo,
   with a 12 x 4 grid, 14 clusters beside the register file (``u_axi_regs``)
   and 14 beside the tap control (``u_tap_ctrl``). No spare stands in a
-  channel, the ring or the tap-bank row. The strips between the tap banks
-  hold the tap control's clock leaves, and a first run with spares there
-  (T-S4) raised one clock pin's slew to 66.6 ps against 60 ps. Where the
-  logic lies outside the region, as the register file does in the north
-  channel, its clusters stand at the region's nearest edge, in three rows
-  1.62 um apart so that they do not form a line.
+  channel, the ring or the tap-bank row, whose strips between the tap
+  banks hold the tap control's registers and clock leaves. Where the logic
+  lies outside the region, as the register file does in the north channel,
+  its clusters stand at the region's nearest edge, in three rows 1.62 um
+  apart so that they do not form a line.
 * Every input of a cluster is tied low by its own tie cell and every output is
   left open. An ECO disconnects the inputs that it needs from
   ``spare_NNN_low``.

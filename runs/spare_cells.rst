@@ -40,9 +40,33 @@ one clock pin's slew at TT::
 
 The pin is one of 28 sinks of a leaf buffer that stood in the strip between tap banks 2 and 3, 13 um from the
 sink, with tap-control clusters beside it. The worst clock slew of the top without spares had been 52.0 ps, also
-at a ``ram_read_data_q`` register. The spares now stay below the tap-bank row and its halo, and a cluster whose
-logic lies outside that region stands at its edge, in three staggered rows. The floorplan check fails a spare in
-the row (``checks/test_floorplan_check.py``).
+at a ``ram_read_data_q`` register. We took the clusters for the cause and kept the spares below the tap-bank row
+and its halo, with a cluster whose logic lies outside that region at its edge, in three staggered rows. The
+floorplan check fails a spare in the row (``checks/test_floorplan_check.py``). T-S5 showed that the cause lay
+elsewhere.
+
+T-S5: the clean checkout of commit b3b1fcd
+------------------------------------------
+
+Run C-3 rebuilt both levels from a clean checkout with the spares below the tap-bank row. The lane passed
+(L-S9), and the top failed two checks::
+
+   FAIL  slack   setup/func/SS: -0.082088 ns, u_channelizer.g_component[1].u_hb_r2c.pair_sum[0][2][1]$_DFF_P_/QN
+                 to u_channelizer.g_component[1].u_hb_r2c.half_band_data[17]$_DFF_P_/D; 7 of 22659 endpoints miss
+   FAIL  clocks  slew/func/TT: 62.621 ps (at most 60), u_tap_ctrl.ram_read_data_q[92]$_DFFE_PP_/CLK
+
+The new placement left the channelizer's half-band adder chains 132 ps short when the ECO began, and its three
+rounds reached -108 ps in the router. The ECO now aims for 10 ps of setup in hand, with six rounds and the extra
+ones that a narrow miss gets. On the same layout that closed setup to +38 ps in the router, and sign-off's slack
+check then passed with the clock slew unchanged.
+
+The slew miss was at the same pin as in T-S4, so the spares between the tap banks had not been its cause. The pin
+is one of 27 registers on a leaf that the tree builder placed in the strip between tap banks 2 and 3. After the
+tree is built, the top hangs each tap bank's clock pin on a tree net of the right arrival (``flow/svr/after_cts.tcl``),
+and tap bank 1's write clock had joined this leaf, whose driver stood 20 um from the bank's pin edge. That wire
+was not in the tree builder's balance, and the register at its far end, 14 um from the driver, saw the slow edge.
+Each bank's clock pin now has a buffer of its own beside the driver of the net that it joins, so the leaf keeps
+its short wires, and the choice of net counts the buffer's 20 ps.
 
 T-S4 also failed ``levels``, since the working build's lane had been rebuilt after its own run, and with it the
 record's power, which then left out the lanes. Both depend on the order of the runs, which ``make signoff`` keeps.
@@ -68,3 +92,7 @@ the targets' hold-buffer count now reads the ECO's log as well as the flow's.
      - svr
      - 76 clusters of nine, focus clusters between the tap banks
      - FAIL: clock slew 66.6 ps at one pin, levels and record (run order)
+   * - T-S5 (C-3)
+     - svr
+     - 76 clusters of nine, below the tap-bank row
+     - FAIL: setup -82.1 ps (func, SS), clock slew 62.6 ps at the same pin
