@@ -8,12 +8,12 @@ svr,core_area_um2,94184.2
 svr,die_area_um2,95615.1
 svr,excepted_endpoints,8
 svr,exceptions,12
-svr,hold_slack_ns,0.005602
+svr,hold_slack_ns,0.009904
 svr,latency_spread_cycles,0
 svr,max_delays_ns,0.47
 svr,period_ns,0.941176
 svr,power_mw,130.555
-svr,setup_slack_ns,0.025067
+svr,setup_slack_ns,0.075773
 svr,synth_cells,44740
 svr,timed_endpoints,45622
 svr,wire_length_um,677125
