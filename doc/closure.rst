@@ -1,9 +1,10 @@
 Closure
 =======
 
-Both levels are signed off by the sign-off command from one ``make signoff`` on a clean checkout (runs L-S6 and
-T-S3 in ``runs/``). This page gives the hold report that the requirements ask for at each level. The routed top
-is run T-13; the record of how its clock, hold and drop misses were closed is in the top closure record.
+Both levels of release 1.1 are signed off by the sign-off command from one ``make signoff`` on a clean checkout
+(run C-5, with L-S11 and T-S7 in ``runs/``). This page gives the hold report that the requirements ask for at
+each level. The record of how the top's clock, hold and drop misses were first closed is in the top closure
+record, and that of the spare cells in the spare-cell record.
 
 Hold report
 -----------
@@ -78,12 +79,13 @@ clk_half without changing that group's worst path. The other groups are unchange
 Why the figures differ from sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command gives one worst hold slack for each mode and corner, for example +8.6 ps in the functional
-mode and +5.6 ps in shift at FF in T-S3. The report's figures differ from it for two reasons.
+The sign-off command gives one worst hold slack for each mode and corner, for example +13.8 ps in the functional
+mode and +9.9 ps in shift at FF in T-S7 (+8.6 and +5.6 ps in T-S3 of release 1.0). The report's figures differ
+from it for two reasons.
 
 * The paths differ. Sign-off takes the worst of every hold check of the mode, and each group holds a part of
-  them. In the functional mode the worst path at FF runs from a converter input to its capture flop, both on
-  clk_core, which is in none of the four groups. The JSON file keeps the worst of all paths of each mode as
+  them. In the functional mode the worst path at FF runs between two channelizer registers on clk_core in
+  T-S7 (from a converter input to its capture flop in T-S3), which is in none of the four groups. The JSON file keeps the worst of all paths of each mode as
   ``all_paths_func`` and ``all_paths_shift``. In the shift mode the scan shift group holds every path, so both figures are of the same kind.
 * The parasitics differ. The report reads the flow's extracted file, and the sign-off command extracts its own
   from the final layout. Wire capacitances on the clock tree differ by a few percent between the two, so the

@@ -7,21 +7,21 @@ clock, its own FEC decoder and its own AXI4-Lite master. These notes give what t
 the block. Behaviour at the ports and registers is defined in the interface specification, and the design and
 its budgets in the specification.
 
-We name the run behind every measured figure, as in the table of runs. The lane (``svr_lane``) is signed off in
-run L-S5 on its routed database L-R2. The top is routed in run T-13 and judged in its sign-off run T-S2, which
-passed every check of the design and wrote the top's record. The clean-checkout run of ``make signoff`` (L-S6 and
-T-S3) repeats these layouts and signs off both levels. Figures of the top that rest on the lane's timing view (an
+We name the run behind every measured figure, as in the table of runs. Release 1.1 is the clean-checkout run C-5
+of ``make signoff``, in which the lane (``svr_lane``) is signed off in run L-S11 and the top in run T-S7. Both
+levels carry spare cells (specification, section Spare cells). Figures that these notes still take from release
+1.0 name its runs (L-R2, L-S4, L-S5, T-13, T-S2). Figures of the top that rest on the lane's timing view (an
 abstract) or on the tap bank's only Liberty view, which is typical, are marked as estimates.
 
 Outline and pins
 ----------------
 
-* The outline is 365.90 x 261.31 um (1.400:1, 95,615 um2) in T-13.
+* The outline is 365.90 x 261.31 um (1.400:1, 95,615 um2), the same in both releases.
 * Signals use M1 to M7 inside the block, and M8 and M9 carry its power grid. The DSP must route nothing across
   the block, because it uses every layer over its whole outline.
 * We have built and checked the block in R0 only.
-* The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, DEF, SPEF and the SDC of both modes) are
-  listed in the README (section Hand-off views). The kit has no layout of the tap-bank macro. The GDS holds an
+* The hand-off views (GDS, LEF, Liberty at SS, TT and FF with the top's shift models, netlist, DEF, SPEF and the
+  plain SDC of both modes) are listed in the README (section Hand-off views). The kit has no layout of the tap-bank macro. The GDS holds an
   empty cell in its place, and its layout must come from the memory's supplier.
 
 Signal pins stand on the die edge. The positions below are the spans of pin centres along each edge in T-13,
@@ -110,17 +110,17 @@ Insertion and skew from the block pins, in ps:
      - Limit
      - Run
    * - ``clk_core`` pin to the latest register, late derate
-     - 458.6
+     - 395.5
      -
      -
      - 595
-     - T-13, flat check
+     - C-5, flat check
    * - ``clk_core`` pin to the latest clk_half register, late derate
-     - 492.5
+     - 406.8
      -
      -
      - 714
-     - T-13, flat check
+     - C-5, flat check
    * - ``clk_core`` pin to the mean clk_core register (estimate)
      - 383.8
      - 293.8
@@ -152,32 +152,34 @@ Insertion and skew from the block pins, in ps:
      -
      - T-13, flow report
    * - ``clk_core`` pin to the lane clock pins, late derate
-     - 246.7 to 263.8
+     - 209.0 to 235.8
      -
      -
      - 300
-     - T-13, flat check
+     - C-5, flat check
    * - Mean top register against the mean lane register
-     - +3.5
+     - -1.9
      -
      -
      - 20
-     - T-13, flat check
+     - C-5, flat check
    * - Skew of every register of the top and the lanes, measured flat
-     - 92.5
+     - 38.4
      -
      -
      - 100
-     - T-13, flat check
-   * - Skew at the port registers (estimate)
-     - 64.2
-     -
-     -
-     -
-     - T-S2
+     - C-5, flat check
+   * - Skew of the clk_core port registers about their mean (estimate)
+     - 6.1
+     - 5.2
+     - 4.5
+     - 47
+     - T-S7
 
 ``clk_core`` enters at the middle of the west edge, level with the root of the clock tree at the centre of the
-hub, so the tree reaches the north and south lanes alike. Every clock figure of T-13 is within its limit.
+hub, so the tree reaches the north and south lanes alike. Every clock figure of release 1.1 is within its limit.
+The mean arrivals and the forwarded clocks' rows are still those of release 1.0 (T-13, T-S2), since the 1.1 runs
+did not report them in that form.
 
 Port budgets
 ------------
@@ -281,43 +283,44 @@ level, midway between the early and the late edge, are below in ps, with the mea
    * - svr
      - func
      - clk_core
-     - ``u_channelizer.g_component[2].u_pfb.pair_i[0][1][2]$_DFF_P_``
-     - 385.5 (384.4)
-     - 292.9 (293.5)
-     - 242.0 (243.2)
+     - ``u_channelizer.g_component[2].u_pfb.history_i[3][0][6]$_DFF_P_``
+     - 350.0 (350.1)
+     - 262.4 (262.4)
+     - 214.5 (214.5)
    * - svr
      - shift
      - scan_clk
-     - ``u_channelizer.g_component[2].u_pfb.history_i[2][4][1]$_DFF_P_``
-     - 541.4 (540.3)
-     - 389.9 (390.0)
-     - 305.4 (305.9)
+     - ``u_channelizer.g_component[2].u_pfb.history_i[3][1][4]$_DFF_P_``
+     - 559.7 (560.0)
+     - 399.7 (399.8)
+     - 310.8 (310.8)
    * - svr_lane
      - func
      - clk_core
-     - ``u_input.line[94]$_DFF_P_``
-     - 152.0 (152.1)
-     - 112.0 (112.0)
-     - 89.6 (89.5)
+     - ``u_fir.product[13][17]$_DFF_P_``
+     - 153.3 (153.3)
+     - 112.9 (112.9)
+     - 90.2 (90.2)
    * - svr_lane
      - func
      - clk_half
-     - ``u_regs.staging[107]$_DFFE_PP_``
-     - 153.4 (153.4)
-     - 112.8 (112.8)
-     - 90.0 (90.0)
+     - ``u_regs.tap_snap_data[29]$_DFF_P_``
+     - 152.5 (152.6)
+     - 112.4 (112.5)
+     - 89.8 (89.9)
    * - svr_lane
      - shift
      - scan_clk
-     - ``u_regs.staging[61]$_DFFE_PP_``
-     - 152.9 (152.8)
-     - 112.5 (112.4)
-     - 89.8 (89.8)
+     - ``u_lms.accumulator[13][20]$_SDFFE_PP0P_``
+     - 152.9 (152.9)
+     - 112.7 (112.7)
+     - 90.1 (90.0)
 
-Each reference register lies within 1.2 ps of the mean at every corner. Counted from the ``clk_core`` pin, the
-converter data may therefore arrive until 385.5 + 376 = 761.5 ps after the clock edge at SS and 242.0 + 376 =
-618.0 ps at FF, and must stay until 385.5 ps and 242.0 ps after it. In shift every port counts from 541.4 ps
-after the scan_clk edge at SS and 305.4 ps at FF.
+Each reference register lies within 0.3 ps of the mean at every corner (C-5). Counted from the ``clk_core`` pin,
+the converter data may therefore arrive until 350.0 + 376 = 726.0 ps after the clock edge at SS and 214.5 + 376
+= 590.5 ps at FF, and must stay until 350.0 ps and 214.5 ps after it. In shift every port counts from 559.7 ps
+after the scan_clk edge at SS and 310.8 ps at FF. The register, and so these figures, follow the layout, and the
+hand-off SDC of each release names its own.
 
 The lane's SDC states its budgets as shares of the clock period, and the hand-off file holds them as numbers.
 clk_core's period is 941.176 ps and clk_half's 1,882.352 ps.
@@ -378,7 +381,7 @@ Hold at each level
 The requirements ask for the hold-buffer share and the worst hold slack of four path groups at each level. The
 project's hold report (``make hold-report``) times each level with its sign-off SDC, propagated clocks and the
 extracted parasitics, one corner per session, and the top with each lane by its timing view of the same corner.
-The figures below are from the hold report on L-R2 and T-13. Those of the top are estimates, because they rest on
+The figures below are from the hold report of C-5. Those of the top are estimates, because they rest on
 the lanes' timing views and the tap banks' typical view.
 
 .. list-table::
@@ -392,53 +395,54 @@ the lanes' timing views and the tap banks' typical view.
      - FF (ps)
    * - svr_lane
      - clk_core to clk_half
-     - +27.2
-     - +16.5
-     - +10.5
+     - +28.1
+     - +17.6
+     - +11.7
    * - svr_lane
      - clk_half to clk_core
-     - +67.2
-     - +46.0
-     - +32.8
+     - +60.4
+     - +40.2
+     - +28.4
    * - svr_lane
-     - Tap-bank read and write pins
+     - Tap-bank (SRAM) pins
      - no path: the lane holds no SRAM
      - no path: the lane holds no SRAM
      - no path: the lane holds no SRAM
    * - svr_lane
      - Scan shift
-     - +26.2
-     - +15.5
-     - +9.2
+     - +25.1
+     - +13.5
+     - +7.5
    * - svr
      - clk_core to clk_half
-     - +51.7
-     - +30.5
-     - +19.3
+     - +77.5
+     - +47.5
+     - +33.4
    * - svr
      - clk_half to clk_core
-     - +126.3
-     - +73.2
-     - +40.6
+     - +490.6
+     - +490.4
+     - +488.5
    * - svr
-     - Tap-bank read and write pins
-     - +86.2
-     - +43.8
-     - +16.3
+     - Tap-bank (SRAM) pins
+     - +88.5
+     - +44.9
+     - +19.3
    * - svr
      - Scan shift
-     - +17.7
-     - +14.0
-     - +8.7
+     - +27.0
+     - +17.5
+     - +14.2
 
-Hold buffers take 0.67% of the lane's standard-cell area (265 buffers, L-R2) and 3.38% of the top's own (4,271
-buffers, T-13), against a limit of 8% at each level. Hold is met in both modes at every corner on both levels. Of
-the top's hold buffers, 1,779 come from the hold ECO on the routed top, which times the sign-off constraints of
-both modes at SS, TT and FF on the extracted wires and repairs hold with 15 ps in hand. The report gives the
+Hold buffers take 0.65% of the lane's standard-cell area (257 buffers) and 3.23% of the top's own (4,502
+buffers), against a limit of 8% at each level. Hold is met in both modes at every corner on both levels. Part of
+the top's hold buffers come from the ECO on the routed top, which times the sign-off constraints of both modes at
+SS, TT and FF on the extracted wires and repairs hold with 15 ps and setup with 10 ps in hand. Each path counts
+in one group at most, and the closure notes say which paths each group holds. The report gives the
 endpoint of every worst path.
 
-The worst slacks of the top in ps are below. The sign-off figures are from T-S2, with each lane by its timing
-view, and the flat figures from the flat check of T-13, which times the top and the eight lanes as one netlist at
+The worst slacks of the top in ps are below. The sign-off figures are from T-S7, with each lane by its timing
+view, and the flat figures from the flat check of C-5, which times the top and the eight lanes as one netlist at
 SS and FF. All are estimates, because the tap banks are timed by their typical view.
 
 .. list-table::
@@ -453,40 +457,40 @@ SS and FF. All are estimates, because the tap banks are timed by their typical v
      - Hold, flat
    * - ``func``
      - SS
+     - +75.8
+     - +34.1
+     - +66.6
      - +25.1
-     - +26.1
-     - +13.4
-     - +26.2
    * - ``func``
      - TT
-     - +191.2
-     - +17.6
+     - +184.8
+     - +21.8
      -
      -
    * - ``func``
      - FF
-     - +237.3
+     - +231.3
+     - +13.8
+     - +228.7
      - +8.6
-     - +220.5
-     - +10.0
    * - ``shift``
      - SS
-     - +251.2
-     - +15.5
-     - +239.2
-     - +15.4
+     - +128.4
+     - +22.8
+     - +114.7
+     - +25.1
    * - ``shift``
      - TT
-     - +315.9
-     - +11.6
+     - +227.7
+     - +13.9
      -
      -
    * - ``shift``
      - FF
-     - +351.3
-     - +5.6
-     - +346.0
-     - +10.0
+     - +283.5
+     - +9.9
+     - +278.0
+     - +8.6
 
 Resets
 ------
@@ -665,9 +669,9 @@ Power
 
 The block is fed through its M9 straps, which are its VDD and VSS pins. They run north to south over the height of
 the core (y = 1.07 to 260.02 um) and are 2 um wide. The straps of each rail stand 10.8 um apart, and the two rails
-alternate 5.4 um apart. The DSP's supply grid must join every M9 strap of each rail every 10.8 um along it, at the
-supply sites below, because the drop figures hold only with all of them. The strap positions are those of the pins
-in the DEF of T-13, and the sites are the ones that the sign-off of T-S2 holds at the nominal supply.
+alternate 5.4 um apart. The DSP's supply grid must join every M9 strap of each rail at least every 43.2 um along
+it. The sign-off holds the drop with sites every 10.8 um, as below, and the drop against site spacing follows
+further down. The strap positions are those of the pins in the DEF of release 1.1 (run C-5), the same as in 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -691,6 +695,13 @@ share it because their drops add. The top takes 2.2% and each lane 0.8%, which a
 and 5.6 mV. The DSP's own drop up to the supply sites is outside this budget, and the DSP must hold every site at
 the nominal supply. The budget counts 1.5 mW for each tap bank, as the requirements state.
 
+Every power figure below rests on one activity: the testbench's sustained workload (``+test=workload``, all
+eight subcarriers at the full rate, 16,687 ns of simulated time), simulated without cell delays, so glitch power
+is left out, and timed in the functional mode at TT. The lane's figure comes from its own sign-off run, which
+simulates the same workload with the lane's routed netlist, and the top counts each lane with that figure. The
+tap banks count by the kit's typical view. These figures replace those of the 1.0 notes (8.02 mW a lane from
+run L-S4, 63.10 mW for eight lanes from T-S2), which came from earlier runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 44 18 18 20
@@ -700,41 +711,82 @@ the nominal supply. The budget counts 1.5 mW for each tap bank, as the requireme
      - Limit
      - Run
    * - Static IR drop in a lane, VDD and VSS
-     - 0.35%, 0.27%
+     - 0.25%, 0.33%
      - 0.8%
-     - L-S4
+     - L-S11
    * - Static IR drop in the top, VDD and VSS, estimate
-     - 1.77%, 1.88%
+     - 1.59%, 1.39%
      - 2.2%
-     - T-S2
-   * - Power at TT on the sustained workload, whole block, estimate
-     - 130.55 mW
+     - T-S7
+   * - Power of one lane
+     - 6.33 mW
      -
-     - T-S2
-   * - Of which eight lanes by their views, estimate
-     - 63.10 mW
+     - L-S11
+   * - Power of the whole block, estimate
+     - 129.97 mW
      -
-     - T-S2
+     - T-S7
+   * - Of which eight lanes, each with its own run's figure
+     - 50.66 mW
+     -
+     - T-S7
    * - Of which eight tap banks by the typical view, estimate
-     - 35.30 mW
+     - 47.30 mW
      -
-     - T-S2
-   * - Of which the top's own cells
-     - 32.16 mW
+     - T-S7
+   * - Of which the top's own cells, spares included
+     - 32.01 mW
      -
-     - T-S2
+     - T-S7
    * - Leakage of the top's own cells and the tap banks, estimate
-     - 1.15 mW
+     - 1.14 mW
      -
-     - T-S2
-   * - Power of one lane at TT on the sustained workload
-     - 8.02 mW
-     -
-     - L-S4
+     - T-S7
 
-The worst drop of both rails lies in the hub, in the logic between tap banks 2 and 3 (x = 172.5, y = 140.7 um).
-Note that the kit's typical view puts each tap bank at 4.41 mW on the workload, about three times the
-1.5 mW that the IR budget counts.
+The worst drop of both rails lies in the hub, at tap bank 5 (x = 212.0, y = 147.0 um). Note that the kit's typical
+view puts each tap bank at 5.91 mW on the workload, about four times the 1.5 mW that the IR budget counts.
+
+Drop against site spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the sign-off command's drop check on copies of the top's sign-off configuration with fewer supply sites
+(``make supply-spacing``, runs I-5 to I-7 on the layout of release 1.1). A wider spacing keeps every second or
+fourth site on every strap of both rails, and the project's own configuration is left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site spacing along each strap (um)
+     - Sites, VDD + VSS
+     - Drop VDD
+     - Drop VSS
+     - Within 2.2%
+     - Run
+   * - 10.8, as signed off
+     - 759 + 782
+     - 1.59% (11.1 mV)
+     - 1.39% (9.7 mV)
+     - yes
+     - I-5
+   * - 21.6
+     - 396 + 408
+     - 1.75% (12.2 mV)
+     - 1.46% (10.2 mV)
+     - yes
+     - I-6
+   * - 43.2
+     - 198 + 204
+     - 2.11% (14.8 mV)
+     - 1.61% (11.3 mV)
+     - yes, 0.09% in hand
+     - I-7
+
+The block needs its sites at most 43.2 um apart along every M9 strap of both rails (402 sites), which leaves
+0.09% of the top's 2.2% at VDD. At 21.6 um (804 sites) 0.45% is left. On the layout of 1.0 the 43.2 um spacing
+read 2.30% on VDD (run I-4), so the margin at that spacing follows the placement and should not be counted on for
+a later layout. If the DSP feeds the straps from bumps with no grid of its own between them, each site is a bump,
+and whether the package can carry bumps of each rail that close is for the chip team to check. We list that as a
+risk.
 
 Tap sets and quadrant after reset
 ---------------------------------

@@ -202,8 +202,80 @@ A dash means the stage was not reached or the figure does not apply.
      - 0
      - 0 judged
      - 68,483 cells
+   * - L-S7
+     - svr_lane
+     - sign-off with spare flops (FAIL: unclocked spare flops, tie net named as its cell)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - L-S8
+     - svr_lane
+     - sign-off with 27 spare clusters (SIGNOFF PASS)
+     - +87.6
+     - (one figure for both clocks)
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,322.3
+   * - T-S4
+     - svr
+     - sign-off with spares between the tap banks (FAIL: clock slew 66.6 ps, levels, record)
+     - +35.4
+     - (one figure for both clocks)
+     - 0
+     - +13.4
+     - 0
+     - -
+     - -
+   * - C-3
+     - both
+     - make signoff, clean checkout b3b1fcd (lane PASS, L-S9; top FAIL, T-S5: setup, clock slew 62.6 ps)
+     - -82.1 (top)
+     - (one figure for both clocks)
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - C-4
+     - both
+     - make signoff, clean checkout f9203dd (lane PASS, L-S10; top FAIL, T-S6: record only)
+     - +75.8 (top)
+     - (one figure for both clocks)
+     - 0
+     - +9.9 (top, shift)
+     - 0
+     - 0 judged
+     - 69,602 cells
+   * - L-S11
+     - svr_lane
+     - make signoff, clean checkout 686a001, release 1.1 (C-5)
+     - +89.1
+     - (one figure for both clocks)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,321.4
+   * - T-S7
+     - svr
+     - make signoff, clean checkout 686a001, release 1.1 (C-5)
+     - +75.8
+     - (one figure for both clocks)
+     - 0
+     - +13.8 (func), +9.9 (shift)
+     - 0
+     - 0 judged
+     - 69,602 cells
 
-T-5, T-8, T-9, T-11 and T-12 are in the top closure record; their figures were not kept for this table in full.
+T-5, T-8, T-9, T-11 and T-12 are in the top closure record; their figures were not kept for this table in full. The
+records also hold the hand-off timing runs (H-1, H-2), the timing-model run M-1 and the drop runs against supply
+site spacing (I-2 to I-7).
 
 Records of the runs above:
 
@@ -219,3 +291,7 @@ Records of the runs above:
    top_closure
    bench_mutants
    release
+   spare_cells
+   handoff_timing
+   timing_models
+   supply_spacing

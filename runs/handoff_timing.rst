@@ -499,3 +499,467 @@ report line.
 
 Not checked: a commercial timer, and the hand-off timing inside a full ``make signoff``. H-1 ran on views copied
 into a build folder of its own from the baseline's routed databases.
+
+H-2: release 1.1
+----------------
+
+``make handoff-timing`` ran inside the clean-checkout ``make signoff`` of release 1.1 (run C-4, whose layouts C-5
+repeats) and passed::
+
+   handoff timing: PASS, every port group within 2 ps
+
+Every port group agreed with the sign-off SDC in the same session within 0.00 ps. Beside the sign-off reports of
+the same layouts (hand-off session minus report, ps)::
+
+   svr_lane func setup_SS  -3.88   hold_SS +0.47   hold_TT -0.85   hold_FF -0.71
+   svr_lane shift setup_SS -21.29  hold_SS +0.47   hold_TT -0.70   hold_FF -0.75
+   svr func setup_SS       -9.13   hold_SS +1.09   hold_TT +1.06   hold_FF +1.22
+   svr shift setup_SS      -13.72  hold_SS +3.24   hold_TT +3.21   hold_FF +3.98
+
+As in H-1, the setup differences come from the parasitics (the hand-off SPEF is the flow's extraction, and the
+sign-off command extracts its own), and the lane's shift setup from the register that each session takes as the
+reference of ``scan_out``. The top's shift hold reads up to 4.0 ps better from the hand-off views than in the
+sign-off report, so a chip team that times the block from them keeps that much in hand against the sign-off
+figure. The table of H-2, written by ``checks/handoff_compare.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Port group
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold TT (ps)
+     - Hold FF (ps)
+     - Largest difference from the sign-off SDC (ps)
+     - The same, by corner (ps)
+   * - svr
+     - func
+     - all paths
+     - +66.64
+     - +35.18
+     - +22.89
+     - +15.01
+     - 0.00
+     - 0.00
+   * - svr
+     - func
+     - axi_inputs
+     - +215.68
+     - +206.81
+     - +145.73
+     - +113.53
+     - 0.00
+     - 0.00
+   * - svr
+     - func
+     - axi_outputs
+     - +480.06
+     - +89.49
+     - +61.19
+     - +43.17
+     - 0.00
+     - 0.00
+   * - svr
+     - func
+     - converter
+     - +198.10
+     - +50.81
+     - +34.05
+     - +22.85
+     - 0.00
+     - 0.38
+   * - svr
+     - func
+     - fec
+     - +687.73
+     - +71.51
+     - +52.49
+     - +38.77
+     - 0.00
+     - 0.00
+   * - svr
+     - func
+     - forwarded_clocks
+     - no path
+     - no path
+     - no path
+     - no path
+     - 0.00
+     - 0.00
+   * - svr
+     - func
+     - resets
+     - +114.67
+     - no path
+     - no path
+     - no path
+     - 0.00
+     - 0.00
+   * - svr
+     - func
+     - scan_in
+     - +122.31
+     - +50.16
+     - +33.35
+     - +24.51
+     - 0.00
+     - 0.37
+   * - svr
+     - func
+     - scan_out
+     - +107.04
+     - +529.25
+     - +512.55
+     - +501.57
+     - 0.00
+     - 0.38
+   * - svr
+     - shift
+     - all paths
+     - +114.67
+     - +26.03
+     - +17.09
+     - +13.88
+     - 0.00
+     - 0.93
+   * - svr
+     - shift
+     - axi_inputs
+     - +5492.35
+     - +26.03
+     - +17.09
+     - +13.88
+     - 0.00
+     - 0.93
+   * - svr
+     - shift
+     - axi_outputs
+     - +5529.62
+     - +235.20
+     - +166.08
+     - +125.81
+     - 0.00
+     - 12.78
+   * - svr
+     - shift
+     - converter
+     - +5610.23
+     - +30.47
+     - +21.06
+     - +14.31
+     - 0.00
+     - 0.93
+   * - svr
+     - shift
+     - fec
+     - +5543.65
+     - +226.79
+     - +163.78
+     - +126.31
+     - 0.00
+     - 7.11
+   * - svr
+     - shift
+     - forwarded_clocks
+     - +1787.77
+     - +99.30
+     - +69.08
+     - +52.64
+     - 0.00
+     - 2.62
+   * - svr
+     - shift
+     - resets
+     - +114.67
+     - no path
+     - no path
+     - no path
+     - 0.00
+     - 0.00
+   * - svr
+     - shift
+     - scan_in
+     - +5656.44
+     - +29.81
+     - +20.36
+     - +15.97
+     - 0.00
+     - 0.93
+   * - svr
+     - shift
+     - scan_out
+     - +1649.68
+     - +4048.72
+     - +4036.82
+     - +4027.63
+     - 0.00
+     - 0.93
+   * - svr_lane
+     - func
+     - all paths
+     - +85.19
+     - +25.10
+     - +13.82
+     - +7.58
+     - 0.00
+     - 0.03
+   * - svr_lane
+     - func
+     - decisions
+     - +549.25
+     - +73.13
+     - +48.54
+     - +33.62
+     - 0.00
+     - 0.27
+   * - svr_lane
+     - func
+     - enables
+     - +203.45
+     - +32.93
+     - +18.67
+     - +10.74
+     - 0.00
+     - 0.82
+   * - svr_lane
+     - func
+     - half_inputs
+     - +325.03
+     - +29.69
+     - +16.53
+     - +9.24
+     - 0.00
+     - 0.26
+   * - svr_lane
+     - func
+     - half_outputs
+     - +525.75
+     - +73.19
+     - +49.56
+     - +35.12
+     - 0.00
+     - 6.87
+   * - svr_lane
+     - func
+     - resets
+     - +208.24
+     - +42.64
+     - +25.19
+     - +14.35
+     - 0.00
+     - 0.82
+   * - svr_lane
+     - func
+     - samples
+     - +205.71
+     - +26.73
+     - +13.82
+     - +7.58
+     - 0.00
+     - 0.81
+   * - svr_lane
+     - func
+     - scan
+     - +151.91
+     - +29.60
+     - +15.62
+     - +9.83
+     - 0.00
+     - 0.82
+   * - svr_lane
+     - shift
+     - all paths
+     - +854.04
+     - +25.10
+     - +13.52
+     - +7.37
+     - 0.00
+     - 0.08
+   * - svr_lane
+     - shift
+     - decisions
+     - +3824.73
+     - +72.76
+     - +48.22
+     - +33.33
+     - 0.00
+     - 4.15
+   * - svr_lane
+     - shift
+     - enables
+     - +3733.19
+     - +32.45
+     - +18.37
+     - +10.53
+     - 0.00
+     - 0.08
+   * - svr_lane
+     - shift
+     - half_inputs
+     - +3599.73
+     - +30.11
+     - +16.83
+     - +9.48
+     - 0.00
+     - 0.08
+   * - svr_lane
+     - shift
+     - half_outputs
+     - +3810.01
+     - +65.80
+     - +44.67
+     - +31.96
+     - 0.00
+     - 4.56
+   * - svr_lane
+     - shift
+     - resets
+     - +3829.39
+     - +42.16
+     - +24.89
+     - +14.18
+     - 0.00
+     - 0.08
+   * - svr_lane
+     - shift
+     - samples
+     - +3829.56
+     - +26.25
+     - +13.52
+     - +7.37
+     - 0.00
+     - 0.08
+   * - svr_lane
+     - shift
+     - scan
+     - +854.04
+     - +29.12
+     - +15.32
+     - +9.62
+     - 0.00
+     - 0.08
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Check
+     - Hand-off SDC (ps)
+     - Sign-off SDC by corner (ps)
+     - Sign-off report (ps)
+     - Hand-off less report (ps)
+   * - svr_lane
+     - func
+     - setup SS
+     - +85.19
+     - +85.19
+     - +89.07
+     - -3.88
+   * - svr_lane
+     - func
+     - hold SS
+     - +25.10
+     - +25.10
+     - +24.63
+     - +0.47
+   * - svr_lane
+     - func
+     - hold TT
+     - +13.82
+     - +13.85
+     - +14.67
+     - -0.85
+   * - svr_lane
+     - func
+     - hold FF
+     - +7.58
+     - +7.59
+     - +8.29
+     - -0.71
+   * - svr_lane
+     - shift
+     - setup SS
+     - +854.04
+     - +854.10
+     - +875.33
+     - -21.29
+   * - svr_lane
+     - shift
+     - hold SS
+     - +25.10
+     - +25.10
+     - +24.63
+     - +0.47
+   * - svr_lane
+     - shift
+     - hold TT
+     - +13.52
+     - +13.48
+     - +14.22
+     - -0.70
+   * - svr_lane
+     - shift
+     - hold FF
+     - +7.37
+     - +7.45
+     - +8.12
+     - -0.75
+   * - svr
+     - func
+     - setup SS
+     - +66.64
+     - +66.64
+     - +75.77
+     - -9.13
+   * - svr
+     - func
+     - hold SS
+     - +35.18
+     - +35.18
+     - +34.09
+     - +1.09
+   * - svr
+     - func
+     - hold TT
+     - +22.89
+     - +22.89
+     - +21.83
+     - +1.06
+   * - svr
+     - func
+     - hold FF
+     - +15.01
+     - +15.01
+     - +13.79
+     - +1.22
+   * - svr
+     - shift
+     - setup SS
+     - +114.67
+     - +114.67
+     - +128.39
+     - -13.72
+   * - svr
+     - shift
+     - hold SS
+     - +26.03
+     - +26.96
+     - +22.79
+     - +3.24
+   * - svr
+     - shift
+     - hold TT
+     - +17.09
+     - +17.48
+     - +13.88
+     - +3.21
+   * - svr
+     - shift
+     - hold FF
+     - +13.88
+     - +14.21
+     - +9.90
+     - +3.98

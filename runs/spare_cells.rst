@@ -28,6 +28,10 @@ SIGNOFF PASS, 28 checks, with setup +87.6 ps (func, SS), hold +9.0 ps (FF) and 6
 The floorplan check found all 15 grid cells held, every focus cluster within 2.1 um of a register of its
 logic, and every spare fixed from detailed placement on.
 
+The lane keeps its outline (91.53 x 61.02 um, core 5,260.3 um2), which the floorplan script derives from the
+synthesized netlist. In release 1.1 (L-S11) its cells take 3,321.4 um2, 63.1% of the core, and 3,295.0 um2 or
+62.6% without the spares' 26.4 um2. The top's 684 spares take 74.2 um2 of its 9,655.6 um2 of standard cells.
+
 T-S4: spares between the tap banks
 ----------------------------------
 

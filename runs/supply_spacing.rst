@@ -90,14 +90,53 @@ M9, in the hub's own grid.
 The block needs its sites at most 21.6 um apart along every M9 strap of both rails (804 sites), which leaves
 0.24% of the 2.2%. At 43.2 um VDD misses by 0.10%.
 
+I-5 to I-7: release 1.1
+-----------------------
+
+``make supply-spacing`` on the layout of release 1.1 (run C-4, which C-5 repeats), with the same copies of the
+configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Site spacing (um)
+     - Sites, VDD + VSS
+     - Drop VDD
+     - Drop VSS
+     - Within 2.2%
+   * - I-5
+     - 10.8
+     - 759 + 782
+     - 1.59% (11.1 mV)
+     - 1.39% (9.7 mV)
+     - yes
+   * - I-6
+     - 21.6
+     - 396 + 408
+     - 1.75% (12.2 mV)
+     - 1.46% (10.2 mV)
+     - yes
+   * - I-7
+     - 43.2
+     - 198 + 204
+     - 2.11% (14.8 mV)
+     - 1.61% (11.3 mV)
+     - yes
+
+I-5 repeats the sign-off's figures of the release (T-S7). The worst point of both rails is now at tap bank 5
+(x = 212.0, y = 147.0 um), and the hub's logic between tap banks 2 and 3, the worst point of 1.0, no longer
+binds. On this layout the block needs its sites at most 43.2 um apart (402 sites), with 0.09% in hand on VDD. The
+same spacing missed by 0.10% on the 1.0 layout, so the margin follows the placement, and the integration notes
+say so.
+
 What was not checked
 --------------------
 
-* Spacings between 21.6 and 43.2 um, sites on fewer straps, and sites that are not on the 10.8 um grid.
-* The 1.1 layout. These runs are on the 1.0 layout and are to be repeated on the release's own layout.
+* Spacings over 43.2 um, sites on fewer straps, and sites that are not on the 10.8 um grid.
 * The drop is static, with every site held at the nominal supply. The DSP's own drop up to the sites, and any
   difference between the sites, are outside it.
 * The sites are where the DSP's supply grid joins the straps. If the DSP feeds the straps from bumps with no
-  grid of its own between, each site is a bump, and the bumps of each rail would have to stand at most 21.6 um
-  apart along every strap. Whether a package can carry that was not checked, and it stands as a risk for the
+  grid of its own between, each site is a bump, and the bumps of each rail would have to stand at most 43.2 um
+  apart along every strap on the 1.1 layout. Whether a package can carry that was not checked, and it stands as a risk for the
   chip team.
