@@ -1,6 +1,36 @@
 Clean-checkout sign-off and release
 ===================================
 
+Releases
+--------
+
+Each release is the commit from whose clean checkout one ``make signoff`` gave SIGNOFF PASS at both levels, and on
+whose layouts ``signoff run signoff/NAME.toml --release`` passed. The commits after it change only documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Tag
+     - Runs
+     - Contents
+   * - 1.0
+     - a855052
+     - ``v1.0``
+     - C-2 (L-S6, T-S3), R-L1, R-T1
+     - Both levels signed off, hold ECO at the top
+   * - 1.1
+     - 686a001
+     - ``v1.1``
+     - C-5 (L-S11, T-S7), R-L2, R-T2
+     - Spare cells, plain hand-off SDCs, shift-mode models of the top, one hold report, the lane's port bench
+
+The RTL has been frozen since commit 37bac0b (tag ``rtl-freeze``).
+
+Release 1.0
+-----------
+
 ``make signoff`` was run twice from a clean checkout, with an empty build folder, 4 threads for the flow and 8
 jobs for the sign-off command.
 
@@ -54,3 +84,69 @@ Release runs
 
 * R-L1 (svr_lane): SIGNOFF PASS, 27 checks.
 * R-T1 (svr): SIGNOFF PASS, 29 checks.
+
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to both levels, writes plain hand-off SDCs and shift-mode models of the top, keeps
+one hold report and adds the lane's port bench. The RTL is unchanged. Three clean-checkout runs of ``make
+signoff`` (4 threads for the flow, 8 jobs for the sign-off command) led to it:
+
+* C-3, on commit b3b1fcd: the lane passed (L-S9), and the top failed setup by 82.1 ps and one clock pin's slew
+  (T-S5). The spare-cell record gives the cause of each and the fixes.
+* C-4, on commit f9203dd: the lane passed (L-S10), and the top passed every check but ``record`` (T-S6), because
+  its setup slack (+75.8 ps) lay more than 2% of the period above the recorded +25.1 ps of 1.0. Every project
+  check, the views and the hand-off timing passed. The new slack figures were recorded in commit 686a001.
+* C-5, on commit 686a001: every step passed. L-S11 (SIGNOFF PASS, 28 checks) and T-S7 (SIGNOFF PASS, 30 checks,
+  DRC on the command's sample of windows, LVS, levels and record among them); scan shift through every chain of
+  both levels, the routed lane EQUIVALENT to its RTL, four-state reset check at both levels, targets, hold
+  report, views of both levels and modes, and hand-off timing (every port group within 2 ps). The routed DEFs of
+  both levels are byte for byte those of C-4.
+
+T-S7's figures (ps; SS, TT, FF)::
+
+   func   setup +75.8 +184.8 +231.3    hold +34.1 +21.8 +13.8
+   shift  setup +128.4 +227.7 +283.5   hold +22.8 +13.9 +9.9
+   static drop 1.59% VDD, 1.39% VSS (limit 2.2%)    power 129.97 mW (TT, workload)
+   placed cells 69,602, of which 684 spares    clock slew at most 32.5 ps at TT
+
+L-S11's figures: setup +89.1 ps (func, SS), hold +8.1 ps (shift, FF), drop 0.25% VDD and 0.33% VSS, 6.33 mW,
+23,845 placed cells of which 243 spares.
+
+Clock distribution of 1.1 beside T-13 (flat check, ps, late derate from the ``clk_core`` pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T-13 (1.0)
+     - C-5 (1.1)
+     - Limit
+   * - Lane clock pins
+     - 246.7 to 263.8
+     - 209.0 to 235.8
+     - 300
+   * - u_lane0 to u_lane7
+     - -
+     - 235.7, 214.2, 228.8, 230.1, 223.5, 235.8, 209.0, 228.7
+     -
+   * - Mean top register against the mean lane register
+     - +3.5
+     - -1.9
+     - 20
+   * - Skew of every register of both levels
+     - 92.5
+     - 38.4
+     - 100
+
+The spares moved the top's placement, and the tree came out with less skew, not more, so the distribution from
+the root to the lane pins needed no change beyond the tap banks' own clock buffers.
+
+Release runs of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` on the layouts of C-4, whose DEFs C-5 repeats byte for byte, with the
+record of commit 686a001:
+
+* R-L2 (svr_lane): SIGNOFF PASS, 28 checks.
+* R-T2 (svr): SIGNOFF PASS, 30 checks.
