@@ -9,6 +9,8 @@ include tools/scan.mk
 include tools/fourstate.mk
 include checks/checks.mk
 include tools/checks.mk
+include eco/eco1.mk
+include tools/eco1.mk
 
 .PHONY: lane-synth lane-place lane-place-ci lane-equivalence early-lane lane-picture lane-route lane-signoff
 
@@ -22,16 +24,28 @@ lane-route: svr_lane-route
 lane-signoff: svr_lane-signoff
 
 # SIGN-OFF
-# Each level from the RTL to its GDS, the sign-off command, and the project's own checks on the routed netlists,
-# then the hand-off views and their timing. Every step runs even when an earlier one fails, so that one run shows
-# every miss; the target fails at the end if any step did. SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
+# Each level of release 1.1 from the RTL to its GDS, the sign-off command, and the project's own checks on the
+# routed netlists, then the hand-off views and their timing. The ECO of release 1.2 follows on both routed levels
+# (tools/eco1.mk), with its sign-off runs, which also judge the release bars, and the same checks on the ECO'd
+# layouts. The lane's ECO runs beside the top of release 1.1, its log in eco1/lane.log. Every step runs even when
+# an earlier one fails, so that one run shows every miss; the target fails at the end if any step did.
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 .PHONY: signoff lane-routed-checks top-routed-checks top-route top-signoff
-signoff:
-	@status=0; \
-	for step in lane-signoff lane-routed-checks top-signoff top-routed-checks views handoff-timing; do \
+signoff_steps = status=0; for step in $(1); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "== $$step failed"; status=1; }; \
-	done; \
+	done; exit $$status
+
+signoff:
+	@mkdir -p $(BUILD_DIR)/eco1
+	@status=0; \
+	( $(call signoff_steps,lane-signoff lane-routed-checks) ) || status=1; \
+	( $(call signoff_steps,eco1-lane-signoff eco1-lane-routed-checks) ) > $(BUILD_DIR)/eco1/lane.log 2>&1 & lane_eco=$$!; \
+	( $(call signoff_steps,top-signoff top-routed-checks views handoff-timing) ) || status=1; \
+	wait $$lane_eco || status=1; \
+	echo "== eco1 lane (from eco1/lane.log)"; cat $(BUILD_DIR)/eco1/lane.log; \
+	( $(call signoff_steps,eco1-top-signoff eco1-top-routed-checks eco1-views eco1-handoff-timing eco1-masks eco1-spares) ) \
+	  || status=1; \
 	exit $$status
 
 # The top's check of its levels reads the lane's run, so the lane is signed off first.
@@ -66,11 +80,12 @@ lane-taps-%:
 
 # CONTINUOUS INTEGRATION
 # The checks of every landing, from a clean checkout: model tests, four-state reset check, bench, coverage and mutants at
-# both levels, the lane through global placement with its checks, equivalence of that netlist with the RTL, the early
-# sign-off run of each level, the scan shift simulation of the placed lane, and the project's checks on bad inputs.
+# both levels, the benches of the ECO's patched copy, the lane through global placement with its checks, equivalence
+# of that netlist with the RTL, the early sign-off run of each level, the scan shift simulation of the placed lane,
+# and the project's checks on bad inputs.
 .PHONY: ci ci-model ci-bench ci-lane ci-early
 ci: ci-model fourstate targets-lms-loop targets-selftest hold-report-selftest views-check-selftest \
-  handoff-compare-selftest ci-bench ci-lane ci-early
+  handoff-compare-selftest ci-bench ci-eco1-bench ci-lane ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -78,6 +93,14 @@ ci-model:
 ci-bench:
 	$(SIGNOFF) run signoff/svr_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/svr_lane -j $(THREADS)
 	$(SIGNOFF) run signoff/svr.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/svr -j $(THREADS)
+
+# The ECO's patched copy: its benches at both levels. Its mutants run in make signoff only, for CI's time.
+.PHONY: ci-eco1-bench
+ci-eco1-bench: eco1-source
+	$(SIGNOFF) run signoff/svr_lane_eco1.toml -D build=$(BUILD_DIR) --only lock,design,bench --out $(BUILD_DIR)/ci/svr_lane_eco1 \
+	  -j $(THREADS)
+	$(SIGNOFF) run signoff/svr_eco1.toml -D build=$(BUILD_DIR) --only lock,design,bench --out $(BUILD_DIR)/ci/svr_eco1 \
+	  -j $(THREADS)
 
 ci-lane: lane-place-ci
 	$(MAKE) --no-print-directory svr_lane_EQ_NETLIST=$(svr_lane_STAGES)/3_3_place_gp.v svr_lane-equivalence
