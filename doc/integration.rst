@@ -13,10 +13,101 @@ levels carry spare cells (specification, section Spare cells). Figures that thes
 1.0 name its runs (L-R2, L-S4, L-S5, T-13, T-S2). Figures of the top that rest on the lane's timing view (an
 abstract) or on the tap bank's only Liberty view, which is typical, are marked as estimates.
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only ECO of both levels of release 1.1 (commit 686a001), made for three changes that the
+chip team asked for:
+
+1. FEC bit labeling. The FEC decoder labels each rail of a 16QAM decision with bit 1 set for a positive level and
+   bit 0 set for an outer level, so -3 is 01, -1 is 00, +1 is 10 and +3 is 11. Release 1.1 set bit 0 for an inner
+   level.
+2. A write to ID (0x0000) or LANE_STATUS (0x0008), and a read of TAP_COMMAND (0x0010), end with SLVERR instead of
+   OKAY.
+3. ID reads 0x5356_5202.
+
+No cell is added, removed, moved or resized, and the outline, the pins, the placement and the clock tree are
+those of release 1.1. In each lane six spare inverters invert bit 0 of each rail (``dec_data`` bits 0, 2, 4, 6, 8
+and 10) between the decision register and the output buffers. The slicer, the LMS error and the quadrant turn
+are unchanged, because a negation inverts bit 1 alone and so commutes with the inversion. In the top, 14 spare
+gates near the register file form the new response error and the new ID bits. The changed nets, among them the
+tie nets of the clusters that were used, are routed again on M1 to M3 with the wiring of every other net held as
+it was. The measured figures elsewhere in these notes are those of the layouts of release 1.1.
+
+At the ports the block differs from release 1.1 only here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Port and case
+     - Release 1.1
+     - Release 1.2
+   * - ``fec_data``, every even bit (bit 0 of each rail, in all eight lanes)
+     - Set for an inner level
+     - Set for an outer level, as the FEC decoder labels it
+   * - ``s_axi_bresp`` of a write to ID or LANE_STATUS
+     - OKAY
+     - SLVERR
+   * - ``s_axi_rresp`` of a read of TAP_COMMAND
+     - OKAY, ``s_axi_rdata`` zero
+     - SLVERR, ``s_axi_rdata`` zero
+   * - ``s_axi_rdata`` of a read of ID
+     - 0x5356_5201
+     - 0x5356_5202
+
+The new SLVERR responses come after the same 2 clk_half cycles as before and have no other effect. Every other
+access keeps its response of release 1.1. The interface specification gives the new rules in full and lists the
+rows that changed (section Changes from release 1.1).
+
+The hand-off views of release 1.2 are written from the ECO'd layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - View
+     - ``svr_lane``
+     - ``svr``
+   * - GDS
+     - Changed
+     - Changed, and it holds the ECO'd lane
+   * - Netlist, DEF, SPEF
+     - Changed
+     - Changed
+   * - LEF
+     - Unchanged, and the build checks that it equals release 1.1's
+     - Written again from the ECO'd top
+   * - Liberty
+     - Written again from the ECO'd layout
+     - Written again from the ECO'd top, the functional and the shift set
+   * - Hand-off SDC
+     - Written again from the ECO'd layout, both modes
+     - Written again from the ECO'd layout, both modes
+
+Masks
+~~~~~
+
+The table below gives, for each level, the layers whose masks differ from release 1.1.
+
+.. include:: eco1_masks.rst
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The ECO takes for each new gate the nearest free spare of its kind, and the table below lists every spare cell
+that it connected at each level.
+
+.. include:: eco1_spares.rst
+
+The spare clusters of releases 1.1 and 1.2 have no flip-flop, because the sign-off command's constraint check
+fails a scan flop with its clock tied off as an unclocked register. A fix that needs new state therefore cannot
+be made in the metal layers alone and needs a base-layer change.
+
 Outline and pins
 ----------------
 
-* The outline is 365.90 x 261.31 um (1.400:1, 95,615 um2), the same in both releases.
+* The outline is 365.90 x 261.31 um (1.400:1, 95,615 um2), the same in every release.
 * Signals use M1 to M7 inside the block, and M8 and M9 carry its power grid. The DSP must route nothing across
   the block, because it uses every layer over its whole outline.
 * We have built and checked the block in R0 only.

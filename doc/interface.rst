@@ -4,7 +4,9 @@ Midzorwave-SVR interface
 The receiver takes converter samples on its west edge, sends decisions to the
 FEC decoder on its east edge and is configured through an AXI4-Lite port on its
 north edge. The top drives each lane through the lane ports below. The
-architecture, the latency and the reset lengths are in the specification.
+architecture, the latency and the reset lengths are in the specification. This
+is the interface of release 1.2, and `Changes from release 1.1`_ lists what
+differs from the release before.
 
 We name edges as follows. R0 is the last clk_core edge that samples
 ``core_rst_n`` low before a release, and R1, R2 and so on are the clk_core
@@ -397,8 +399,10 @@ word 2. Words captured up to R1 only affect outputs that are not valid.
 Decisions
 ~~~~~~~~~
 
-Each rail of a 16QAM decision is two Gray-coded bits. Bit 1 is set for a
-positive level and bit 0 for an inner level.
+Each rail of a 16QAM decision is two Gray-coded bits, labeled as the FEC
+decoder labels them. Bit 1 is set for a positive level and bit 0 for an outer
+level. Every lane codes ``dec_data`` this way, and so ``fec_data`` carries the
+same labeling in all eight lanes.
 
 .. list-table::
    :header-rows: 1
@@ -406,13 +410,18 @@ positive level and bit 0 for an inner level.
    * - Level
      - Bits [1:0]
    * - -3
-     - 00
-   * - -1
      - 01
+   * - -1
+     - 00
    * - +1
-     - 11
-   * - +3
      - 10
+   * - +3
+     - 11
+
+The lane inverts bit 0 of each rail between its decision register and the
+port, and the slicer, the LMS and the quadrant turn are as in release 1.1. The
+turn only swaps rails and negates levels, and a negation inverts bit 1 alone
+in either labeling, so the turn and the inversion can come in either order.
 
 Lane alignment
 ~~~~~~~~~~~~~~
@@ -540,7 +549,7 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x5356_5201
+     - 0x5356_5202
      - Design identifier
    * - 0x0004
      - LANE_ENABLE
@@ -578,8 +587,9 @@ Register map
        bits [63:32]
 
 * Unused bits read as zero and writes to them are ignored.
-* Writes to ID and LANE_STATUS end with OKAY and change nothing. A read of
-  TAP_COMMAND returns zero with OKAY.
+* A write to ID or LANE_STATUS and a read of TAP_COMMAND end with SLVERR
+  after the usual 2 cycles and change nothing. RDATA is zero, as with every
+  SLVERR.
 * A write to TAP_STATUS clears the refused bits that are set in wdata[15:8].
   A refusal in the same cycle wins over the clear.
 * Every other address, including 0x000C, 0x0018 and 0x001C, ends with SLVERR.
@@ -847,6 +857,8 @@ This is the complete list. Every other access ends with OKAY.
      - Effect
    * - WSTRB other than 1111
      - No effect
+   * - Write to ID or LANE_STATUS, read of TAP_COMMAND
+     - No effect, read data zero
    * - Address outside the map
      - No effect, read data zero
    * - Lane register of a lane whose LANE_ENABLE bit is low, read or write
@@ -855,3 +867,39 @@ This is the complete list. Every other access ends with OKAY.
      - Read data zero (cannot happen with ``svr_lane``)
    * - Tap-bank access while ``core_reset_active`` is high, or cut off by it
      - No write done, read data zero
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 changes the rows and sections below and nothing else. Every other
+response, the response latency of every access included, is that of release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - Section
+     - Row or rule
+     - Release 1.1
+     - Release 1.2
+   * - `Decisions`_
+     - Bit 0 of each rail of ``dec_data``, and so of ``fec_data``
+     - Set for an inner level (-3 is 00, -1 is 01, +1 is 11, +3 is 10)
+     - Set for an outer level (-3 is 01, -1 is 00, +1 is 10, +3 is 11)
+   * - `Register map`_
+     - ID, reset value
+     - 0x5356_5201
+     - 0x5356_5202
+   * - `Register map`_
+     - Write to ID or LANE_STATUS
+     - OKAY, no effect
+     - SLVERR, no effect
+   * - `Register map`_
+     - Read of TAP_COMMAND
+     - Zero with OKAY
+     - Zero with SLVERR
+   * - `SLVERR cases`_
+     - Write to ID or LANE_STATUS, read of TAP_COMMAND
+     - Not a case
+     - New row

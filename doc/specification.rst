@@ -1191,6 +1191,13 @@ We size the set at about 1% of each level's placed cells. The lane places
 * The floorplan check holds the count, the contents and ties of each cluster
   and the spread over the grid at both levels.
 
+Release 1.2 used them at both levels (integration notes, section Release 1.2).
+For each gate that it needed, its ECO took the nearest free spare of that kind
+by name (``spare_NNN_inv`` and so on) and connected it, and routed the changed
+nets again together with the tie nets of the clusters that it used. That change
+needed no new state, and a fix that does needs a base-layer change, because the
+spares hold no flop.
+
 Port budgets
 ------------
 

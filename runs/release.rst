@@ -12,21 +12,19 @@ whose layouts ``signoff run signoff/NAME.toml --release`` passed. The commits af
 
    * - Release
      - Commit
-     - Tag
      - Runs
      - Contents
    * - 1.0
      - a855052
-     - ``v1.0``
      - C-2 (L-S6, T-S3), R-L1, R-T1
      - Both levels signed off, hold ECO at the top
    * - 1.1
      - 686a001
-     - ``v1.1``
      - C-5 (L-S11, T-S7), R-L2, R-T2
      - Spare cells, plain hand-off SDCs, shift-mode models of the top, one hold report, the lane's port bench
 
-The RTL has been frozen since commit 37bac0b (tag ``rtl-freeze``).
+The RTL has been frozen since commit 37bac0b. A clone holds no tags, so releases and the freeze are named by commit
+alone.
 
 Release 1.0
 -----------

@@ -26,8 +26,7 @@ proc spare_box_um {box unit} {
 # REGION
 # The level names the area that takes spares: its core, or a box that its floorplan script defines. A macro row
 # along the region's north or south edge is cut off with its halo. No spare stands between the macros of such a
-# row: in the top the strips between the tap banks hold the tap control's clock leaves, and spares there raised a
-# clock slew over its limit (run T-S4).
+# row, because in the top the strips between the tap banks hold the tap control's clock leaves.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set halo 2.0
