@@ -158,4 +158,9 @@ eco1-views: svr-eco1
 eco1-handoff-timing: eco1-views
 	$(eco1_checks) handoff-timing
 
+# Timing models and the lanes' view against flat timing, the forwarded clocks and the mean arrivals (run M-2)
+.PHONY: eco1-models-flat
+eco1-models-flat: eco1-views
+	$(eco1_checks) MODELS_DIR=$(BUILD_DIR)/eco1/models models-flat models-flat-selftest
+
 endif
