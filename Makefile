@@ -9,6 +9,8 @@ include tools/scan.mk
 include tools/fourstate.mk
 include checks/checks.mk
 include tools/checks.mk
+include checks/models.mk
+include tools/models.mk
 include eco/eco1.mk
 include tools/eco1.mk
 
@@ -44,7 +46,7 @@ signoff:
 	( $(call signoff_steps,top-signoff top-routed-checks views handoff-timing) ) || status=1; \
 	wait $$lane_eco || status=1; \
 	echo "== eco1 lane (from eco1/lane.log)"; cat $(BUILD_DIR)/eco1/lane.log; \
-	( $(call signoff_steps,eco1-top-signoff eco1-top-routed-checks eco1-views eco1-handoff-timing eco1-masks eco1-spares) ) \
+	( $(call signoff_steps,eco1-top-signoff eco1-top-routed-checks eco1-views eco1-handoff-timing eco1-models-flat eco1-masks eco1-spares) ) \
 	  || status=1; \
 	exit $$status
 
@@ -56,12 +58,12 @@ lane-routed-checks: lane-route
 	$(MAKE) --no-print-directory SCAN_STAGE=6_final scan-lane
 	$(MAKE) --no-print-directory svr_lane_EQ_NETLIST=$(svr_lane_STAGES)/6_final.v svr_lane-equivalence
 
-# Scan shift through every chain of the routed top, the four-state reset check, the targets that sign-off does
-# not measure (clock insertion and skew, flat timing of both modes at SS and FF, hold-buffer and SLVT shares) and
-# the hold report.
+# Scan shift through every chain of the routed top, the four-state reset check on the RTL and on the routed
+# netlists, the targets that sign-off does not measure (clock insertion and skew, flat timing of both modes at SS
+# and FF, hold-buffer and SLVT shares) and the hold report.
 top-routed-checks: top-route
 	@status=0; \
-	for step in "SCAN_STAGE=6_final scan-top" fourstate targets hold-report; do \
+	for step in "SCAN_STAGE=6_final scan-top" fourstate fourstate-netlist targets hold-report; do \
 	  $(MAKE) --no-print-directory $$step || { echo "== $$step failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -85,7 +87,7 @@ lane-taps-%:
 # and the project's checks on bad inputs.
 .PHONY: ci ci-model ci-bench ci-lane ci-early
 ci: ci-model fourstate targets-lms-loop targets-selftest hold-report-selftest views-check-selftest \
-  handoff-compare-selftest ci-bench ci-eco1-bench ci-lane ci-early
+  handoff-compare-selftest gds-layers-selftest spare-table-selftest ci-bench ci-eco1-bench ci-lane ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -110,3 +112,5 @@ ci-lane: lane-place-ci
 ci-early: ci-lane
 	$(MAKE) --no-print-directory early-lane
 	$(MAKE) --no-print-directory svr-early-ci
+
+include checks/eco1_checks.mk

@@ -83,7 +83,7 @@ proc eco_spare {kind near function} {
   set name [$best getName]
   dict set ::eco_used $name 1
   regexp {^spare_([0-9]+)_} $name -> cluster
-  lappend ::eco_rows [list $cluster $name [[$best getMaster] getName] $function [$near getName] \
+  lappend ::eco_rows [list $cluster $name [[$best getMaster] getName] "\"$function\"" [$near getName] \
     [format %.2f $best_distance]]
   puts [format "eco spare %s (%s) for %s, %.2f um from %s" $name [[$best getMaster] getName] $function \
     $best_distance [$near getName]]
