@@ -112,8 +112,9 @@ eco1-lane-views: $(ECO1_LANE_VIEWS)
 $(call eco1_stages,svr)/6_final.gds: $(ECO1_LANE_VIEWS) $(call eco1_stages,svr_lane)/6_final.gds
 
 # SIGN-OFF OF THE ECO
-# The ECO runs judge the release bars too (--release); ECO1_SIGNOFF_FLAGS= leaves them out.
-ECO1_SIGNOFF_FLAGS ?= --release
+# The release bars are judged by runs of their own (eco1-release), since the sign-off command compares a release
+# run's figures with the record, which a run with --record writes.
+ECO1_SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_OUT_svr_lane := $(BUILD_DIR)/eco1/svr_lane/signoff
 ECO1_SIGNOFF_OUT_svr := $(BUILD_DIR)/eco1/svr/signoff
 
@@ -125,6 +126,14 @@ eco1-lane-signoff: eco1-source svr_lane-eco1 $(call eco1_root,svr_lane)/synth/sv
 eco1-top-signoff: eco1-source svr-eco1 $(call eco1_root,svr)/synth/svr.v
 	$(SIGNOFF) run signoff/svr_eco1.toml -D build=$(BUILD_DIR) -D lane_report=$(ECO1_SIGNOFF_OUT_svr_lane)/report.json \
 	  -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_FLAGS) $(SIGNOFF_RECORD) --out $(ECO1_SIGNOFF_OUT_svr)
+
+# The release runs on the same layouts, each in a folder of its own
+.PHONY: eco1-release
+eco1-release:
+	$(SIGNOFF) run signoff/svr_lane_eco1.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --release \
+	  --out $(BUILD_DIR)/eco1/svr_lane/release
+	$(SIGNOFF) run signoff/svr_eco1.toml -D build=$(BUILD_DIR) -D lane_report=$(ECO1_SIGNOFF_OUT_svr_lane)/report.json \
+	  -j $(SIGNOFF_JOBS) --release --out $(BUILD_DIR)/eco1/svr/release
 
 # PROJECT CHECKS ON THE ECO'D LAYOUTS
 # The checks of release 1.1, run again with the stage folders and views of the ECO and results under eco1/. The
