@@ -28,9 +28,10 @@ lane-signoff: svr_lane-signoff
 # SIGN-OFF
 # Each level of release 1.1 from the RTL to its GDS, the sign-off command, and the project's own checks on the
 # routed netlists, then the hand-off views and their timing. The ECO of release 1.2 follows on both routed levels
-# (tools/eco1.mk), with its sign-off runs, which also judge the release bars, and the same checks on the ECO'd
-# layouts. The lane's ECO runs beside the top of release 1.1, its log in eco1/lane.log. Every step runs even when
-# an earlier one fails, so that one run shows every miss; the target fails at the end if any step did.
+# (tools/eco1.mk), with its sign-off runs and the same checks on the ECO'd layouts. The lane's ECO runs beside the
+# top of release 1.1, its log in eco1/lane.log. Every step runs even when an earlier one fails, so that one run
+# shows every miss; the target fails at the end if any step did. The ECO's release runs follow as make
+# eco1-release, once its figures are recorded.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 .PHONY: signoff lane-routed-checks top-routed-checks top-route top-signoff
 signoff_steps = status=0; for step in $(1); do \
