@@ -29,7 +29,7 @@ chip team asked for:
 No cell is added, removed, moved or resized, and the outline, the pins, the placement and the clock tree are
 those of release 1.1. In each lane six spare inverters invert bit 0 of each rail (``dec_data`` bits 0, 2, 4, 6, 8
 and 10) between the decision register and the output buffers. The slicer, the LMS error and the quadrant turn
-are unchanged, because a negation inverts bit 1 alone and so commutes with the inversion. In the top, 14 spare
+are unchanged, because a negation inverts bit 1 alone and so commutes with the inversion. In the top, 19 spare
 gates near the register file form the new response error and the new ID bits. The changed nets, among them the
 tie nets of the clusters that were used, are routed again on M1 to M3 with the wiring of every other net held as
 it was. The measured figures elsewhere in these notes are those of the layouts of release 1.1.
@@ -60,7 +60,10 @@ The new SLVERR responses come after the same 2 clk_half cycles as before and hav
 access keeps its response of release 1.1. The interface specification gives the new rules in full and lists the
 rows that changed (section Changes from release 1.1).
 
-The hand-off views of release 1.2 are written from the ECO'd layouts:
+The hand-off views of release 1.2 are written from the ECO'd layouts. Apart from the generator's header, two
+hand-off SDCs differ from release 1.1's, and only in their reference register: the register nearest the mean
+arrival moved by a few tenths of a ps with the rerouted nets, so another register of the same arrival is named.
+Every delay, load, driver and exception is unchanged, and the other two SDCs are equal to release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -77,13 +80,13 @@ The hand-off views of release 1.2 are written from the ECO'd layouts:
      - Changed
    * - LEF
      - Unchanged, and the build checks that it equals release 1.1's
-     - Written again from the ECO'd top
+     - Written again from the ECO'd top, and equal to release 1.1's
    * - Liberty
      - Written again from the ECO'd layout
      - Written again from the ECO'd top, the functional and the shift set
    * - Hand-off SDC
-     - Written again from the ECO'd layout, both modes
-     - Written again from the ECO'd layout, both modes
+     - Written again; the functional SDC names another reference register for clk_half
+     - Written again; the shift SDC names another reference register for scan_clk
 
 Masks
 ~~~~~

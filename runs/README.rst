@@ -294,4 +294,6 @@ Records of the runs above:
    spare_cells
    handoff_timing
    timing_models
+   timing_models_eco1
    supply_spacing
+   eco1

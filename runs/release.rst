@@ -22,6 +22,10 @@ whose layouts ``signoff run signoff/NAME.toml --release`` passed. The commits af
      - 686a001
      - C-5 (L-S11, T-S7), R-L2, R-T2
      - Spare cells, plain hand-off SDCs, shift-mode models of the top, one hold report, the lane's port bench
+   * - 1.2 (open)
+     - not yet released
+     - C-6 on 802578c, E-L1, R-L3; E-T1 and R-T3 outstanding
+     - Metal-only ECO: FEC bit labeling, SLVERR for read-only and write-only registers, ID 0x5356_5202
 
 The RTL has been frozen since commit 37bac0b. A clone holds no tags, so releases and the freeze are named by commit
 alone.
