@@ -66,8 +66,9 @@ After C-6, on its layouts and with the same files:
 * E-L1 (``svr_lane_eco1``, with ``--record``): SIGNOFF PASS, 28 checks. Frozen: cells added, removed, moved and
   resized 0, nets rerouted 18.
 * R-L3 (``svr_lane_eco1 --release``): SIGNOFF PASS, 29 checks.
-* E-T1 (``svr_eco1``, with ``--record``) was started but had not finished when this record was written, so the
-  top's ECO has no full sign-off verdict yet and R-T3 was not run. On the same ECO (development layouts,
+* E-T1 (``svr_eco1``, with ``--record``) was started, passed its first checks (grid, bench with 16 of 16 runs,
+  macros) and was stopped unfinished at the end of the working session, so the top's ECO has no full sign-off
+  verdict yet and R-T3 was not run. On the same ECO (development layouts,
   identical change list) ``equiv``, ``rtl``, ``frozen`` and ``slack`` passed: 0 cells added, removed, moved or
   resized, 42 nets rerouted, worst setup +56.9 ps and hold +9.9 ps.
 
