@@ -17,6 +17,24 @@ svr,setup_slack_ns,0.075773
 svr,synth_cells,44691
 svr,timed_endpoints,45622
 svr,wire_length_um,676545
+svr_eco1,bench_latency_cycles,24
+svr_eco1,bench_throughput_gbps,51
+svr_eco1,bench_workload_end_ns,6078.5
+svr_eco1,bench_workload_start_ns,466
+svr_eco1,cell_area_um2,9655.56
+svr_eco1,core_area_um2,94184.2
+svr_eco1,die_area_um2,95615.1
+svr_eco1,excepted_endpoints,8
+svr_eco1,exceptions,12
+svr_eco1,hold_slack_ns,0.009915
+svr_eco1,latency_spread_cycles,0
+svr_eco1,max_delays_ns,0.47
+svr_eco1,period_ns,0.941176
+svr_eco1,power_mw,129.994
+svr_eco1,setup_slack_ns,0.056865
+svr_eco1,synth_cells,44812
+svr_eco1,timed_endpoints,45622
+svr_eco1,wire_length_um,677521
 svr_lane,bench_latency_cycles,24
 svr_lane,bench_throughput_gbps,51
 svr_lane,bench_workload_end_ns,6078.5
