@@ -1,4 +1,4 @@
-.. Changed layers from build/eco1/masks/LEVEL.json (checks/gds_layers.py, make eco1-masks) of run C-6.
+.. Changed layers from build/eco1/masks/LEVEL.json (checks/gds_layers.py, make eco1-masks) of run C-6; run C-7 gave the same tables.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-.. Tables of build/eco1/spares/LEVEL.rst (checks/spare_table.py, make eco1-spares) of run C-6.
+.. Tables of build/eco1/spares/LEVEL.rst (checks/spare_table.py, make eco1-spares) of run C-6; run C-7 gave the same tables.
 
 ``svr_lane``:
 

@@ -7,10 +7,13 @@ clock, its own FEC decoder and its own AXI4-Lite master. These notes give what t
 the block. Behaviour at the ports and registers is defined in the interface specification, and the design and
 its budgets in the specification.
 
-We name the run behind every measured figure, as in the table of runs. Release 1.1 is the clean-checkout run C-5
-of ``make signoff``, in which the lane (``svr_lane``) is signed off in run L-S11 and the top in run T-S7. Both
-levels carry spare cells (specification, section Spare cells). Figures that these notes still take from release
-1.0 name its runs (L-R2, L-S4, L-S5, T-13, T-S2). Figures of the top that rest on the lane's timing view (an
+We name the run behind every measured figure, as in the table of runs. Release 1.2 is the clean-checkout run C-7
+of ``make signoff``: it rebuilt release 1.1, in which the lane (``svr_lane``) is signed off in run L-S13 and the
+top in run T-S9, and applied the metal-only ECO of release 1.2 to both levels, signed off in runs E-L2 (lane) and
+E-T2 (top). Release 1.1 was the clean-checkout run C-5 (L-S11, T-S7). Both levels carry spare cells
+(specification, section Spare cells). The ECO moves no cell and changes a few wires, so figures of the layout of
+1.1 that these notes give stand for 1.2 unless a row names a 1.2 run. Figures that these notes still take from
+release 1.0 name its runs (L-R2, L-S4, L-S5, T-13, T-S2). Figures of the top that rest on the lane's timing view (an
 abstract) or on the tap bank's only Liberty view, which is typical, are marked as estimates.
 
 Release 1.2
@@ -32,7 +35,10 @@ and 10) between the decision register and the output buffers. The slicer, the LM
 are unchanged, because a negation inverts bit 1 alone and so commutes with the inversion. In the top, 19 spare
 gates near the register file form the new response error and the new ID bits. The changed nets, among them the
 tie nets of the clusters that were used, are routed again on M1 to M3 with the wiring of every other net held as
-it was. The measured figures elsewhere in these notes are those of the layouts of release 1.1.
+it was. Measured figures elsewhere in these notes that name a run of release 1.1 or 1.0 are of those layouts;
+rows that name C-7, E-L2, E-T2 or M-3 are measured on the ECO'd layouts of release 1.2. The ECO changed the
+top's worst setup slack at SS from +75.8 to +56.9 ps (E-T2, on the new read-data logic) and moved every other
+sign-off slack by less than 0.5 ps.
 
 At the ports the block differs from release 1.1 only here:
 
@@ -208,61 +214,61 @@ Insertion and skew from the block pins, in ps:
      -
      -
      - 595
-     - C-5, flat check
+     - C-7, flat check, release 1.2
    * - ``clk_core`` pin to the latest clk_half register, late derate
-     - 406.8
+     - 407.2
      -
      -
      - 714
-     - C-5, flat check
-   * - ``clk_core`` pin to the mean clk_core register (estimate)
-     - 383.8
-     - 293.8
-     - 244.0
+     - C-7, flat check, release 1.2
+   * - ``clk_core`` pin to the mean clk_core register of the top
+     - 350.1
+     - 262.5
+     - 214.5
      -
-     - T-S2
-   * - ``clk_core`` pin to the mean clk_half register (estimate)
-     - 404.5
-     - 309.4
-     - 257.5
+     - M-3, release 1.2
+   * - ``clk_core`` pin to the mean clk_half register of the top
+     - 361.7
+     - 270.0
+     - 220.1
      -
-     - T-S2
-   * - ``scan_clk`` pin to the mean register in shift (estimate)
-     - 533.1
-     - 386.0
-     - 303.7
+     - M-3, release 1.2
+   * - ``scan_clk`` pin to the mean register of the top in shift
+     - 560.0
+     - 399.9
+     - 310.9
      -
-     - T-S2
+     - M-3, release 1.2
    * - ``clk_core`` pin to the ``fec_clk`` pin, early derate
-     - 472.4
+     - 462.8
+     - 342.9
+     - 277.5
      -
-     -
-     -
-     - T-13, flow report
+     - M-3, release 1.2
    * - ``clk_core`` pin to the ``axi_clk`` pin, early derate
-     - 464.9
+     - 454.1
+     - 337.1
+     - 273.1
      -
-     -
-     -
-     - T-13, flow report
+     - M-3, release 1.2
    * - ``clk_core`` pin to the lane clock pins, late derate
      - 209.0 to 235.8
      -
      -
      - 300
-     - C-5, flat check
+     - C-7, flat check, release 1.2
    * - Mean top register against the mean lane register
      - -1.9
      -
      -
      - 20
-     - C-5, flat check
+     - C-7, flat check, release 1.2
    * - Skew of every register of the top and the lanes, measured flat
-     - 38.4
+     - 38.7
      -
      -
      - 100
-     - C-5, flat check
+     - C-7, flat check, release 1.2
    * - Skew of the clk_core port registers about their mean (estimate)
      - 6.1
      - 5.2
@@ -270,10 +276,15 @@ Insertion and skew from the block pins, in ps:
      - 47
      - T-S7
 
-``clk_core`` enters at the middle of the west edge, level with the root of the clock tree at the centre of the
-hub, so the tree reaches the north and south lanes alike. Every clock figure of release 1.1 is within its limit.
-The mean arrivals and the forwarded clocks' rows are still those of release 1.0 (T-13, T-S2), since the 1.1 runs
-did not report them in that form.
+``clk_core`` enters at the middle of the west edge, level with the root of the clock tree at the centre of the hub,
+so the tree reaches the north and south lanes alike. Every clock figure of releases 1.1 and 1.2 is within its
+limit. The mean arrivals and the forwarded clocks come from the project's check of the timing models against flat
+timing on the routed layouts of release 1.2 (run M-3, ``make eco1-models-flat``): the means are midway between the
+early and the late arrival over the top's rising-edge registers of each clock, lockup latches, clock gates and tap
+banks left out, and the same flat and with the lanes' views. The sign-off command's own mean in E-T2's report, from
+its own extraction, lies within 1.3 ps of these for clk_core and clk_half and up to 5.0 ps below them for scan_clk.
+Release 1.0's figures (T-13, T-S2) were 383.8, 404.5 and 533.1 ps for the three means at SS, and 472.4 and 464.9 ps
+for the two forwarded clocks; the layout of 1.1, which the ECO keeps, moved them.
 
 Port budgets
 ------------
@@ -691,22 +702,24 @@ The scan arcs of the shift models in ps, over the eight chains, at zero input tr
      - ``scan_in`` hold
      - ``scan_out`` after the falling scan_clk edge (estimate)
    * - SS
-     - -356 to -299
-     - 404 to 462
-     - 605 to 856
+     - -382.3 to -288.4
+     - 407.4 to 493.1
+     - 615.2 to 871.0
    * - TT
-     - -258 to -221
-     - 295 to 337
-     - 439 to 636
+     - -270.8 to -204.7
+     - 288.6 to 351.3
+     - 443.7 to 644.7
    * - FF
-     - -203 to -176
-     - 234 to 266
-     - 344 to 510
+     - -209.1 to -161.6
+     - 225.5 to 271.6
+     - 345.7 to 514.6
 
 A negative setup lets the data arrive after the clock edge at the pin. The figures are from the models of the
-routed top of commit 5ba08a0 (run M-1). We timed the same ports flat, with the lane's netlist and parasitics under every
-copy and the models' SDC, and the models agree with it within 0.05 ps at ``scan_in`` and 1.7 ps at ``scan_out``
-at each corner. The ``scan_out`` figures rest on the lane's view.
+routed top of release 1.2 (run M-3, ``make eco1-models-flat``). The check timed the same ports flat, with the
+lane's netlist and parasitics under every copy and the models' SDC, and the models of both modes agree with it
+within 0.005 ps at ``scan_in`` and 1.9 ps at ``scan_out`` at each corner. The ``scan_out`` figures rest on the
+lane's view. Release 1.0's models (run M-1) gave -356 to -299, 404 to 462 and 605 to 856 ps at SS; the layout of
+release 1.1 moved them, and the ECO moved them by under 0.4 ps.
 
 The lane has functional views only (``svr_lane_SS.lib``, ``svr_lane_TT.lib``, ``svr_lane_FF.lib``), and these
 serve the top in both modes. In shift the root mux drives every lane's ``clk_core`` pin from scan_clk. The lane's
@@ -715,9 +728,9 @@ view times ``scan_in`` (setup and hold at the lane's first scan flop, which the 
 period. The lane's ``scan_en`` is constant in shift, so its arcs go unused there. The top's sign-off, its hold
 ECO, the hold report and the shift models above read these views in shift as well.
 
-We checked this on the routed lane and top of commit 5ba08a0 (run M-1). The top was timed in shift with its sign-off SDC
-at SS, TT and FF, once with every lane by its functional view and once flat, and the paths through the scan ports
-of all eight lanes were compared. The table gives the figure with the views minus the flat one, in ps, over the
+The project's check (run M-3, on the routed lane and top of release 1.2) timed the top in shift with its sign-off
+SDC at SS, TT and FF, once with every lane by its functional view and once flat, and compared the paths through
+the scan ports of all eight lanes. The table gives the figure with the views minus the flat one, in ps, over the
 eight lanes.
 
 .. list-table::
@@ -731,32 +744,33 @@ eight lanes.
      - FF
    * - Top's lockup latch to the lane's first scan flop
      - Setup slack
-     - +0.38 to +0.45
-     - +0.25 to +0.47
-     - +0.20 to +0.40
+     - +0.42 to +0.49
+     - +0.25 to +0.51
+     - +0.10 to +0.43
    * - Top's lockup latch to the lane's first scan flop
      - Hold slack
-     - -0.59 to -0.51
-     - -0.61 to -0.37
-     - -0.54 to -0.25
+     - -0.61 to -0.55
+     - -0.65 to -0.36
+     - -0.57 to -0.18
    * - Lane's lockup latch to ``scan_out``
      - Late arrival
-     - +1.02 to +1.32
-     - +0.76 to +1.26
-     - +0.53 to +1.07
+     - +1.01 to +1.28
+     - +0.68 to +1.24
+     - +0.43 to +1.06
    * - Lane's lockup latch to ``scan_out``
      - Early arrival
-     - +0.42 to +0.57
-     - +0.31 to +0.67
-     - +0.20 to +0.57
+     - +0.43 to +0.60
+     - +0.28 to +0.67
+     - +0.07 to +0.56
 
 At ``scan_out`` the arrivals are compared, because the port budget counts from the register clock pin nearest the
-mean scan_clk arrival, and the two sessions choose it from different registers, which moves the required time by
-up to 12.1 ps. Every one of these paths has more than 1,600 ps of slack in both checks, since the lockup latches
-give it half a scan_clk period. A lane shift view written in the same way, from the lane's shift SDC without its
-driving cell, differs from the functional one by at most 0.23 ps at ``scan_out`` at SS and FF, has no
-``scan_en`` arcs, and gives a minimum period at ``clk_core`` of 1,722.6 ps at SS, against 864.7 ps. Both periods
-lie far below the 8,000 ps of scan_clk, so the lane's shift view would add nothing, and it is not delivered.
+mean scan_clk arrival, and the two sessions may choose it from different registers. Every one of these paths has
+more than 3,600 ps of slack in both sessions, since the lockup latches give it half a scan_clk period. Release
+1.0's comparison (run M-1) lay within the same 0.7 ps into the lane and 1.4 ps at ``scan_out``. A lane shift view
+written in the same way, from the lane's shift SDC without its driving cell, differed in M-1 from the functional
+one by at most 0.23 ps at ``scan_out`` at SS and FF, had no ``scan_en`` arcs, and gave a minimum period at
+``clk_core`` of 1,722.6 ps at SS, against 864.7 ps. Both periods lie far below the 8,000 ps of scan_clk, so the
+lane's shift view would add nothing, and it is not delivered.
 
 Power
 -----

@@ -272,10 +272,91 @@ A dash means the stage was not reached or the figure does not apply.
      - 0
      - 0 judged
      - 69,602 cells
+   * - L-S12
+     - svr_lane
+     - make signoff, clean checkout 802578c (C-6)
+     - +89.1
+     - (one figure for both clocks)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,321.4
+   * - T-S8
+     - svr
+     - make signoff, clean checkout 802578c (C-6)
+     - +75.8
+     - (one figure for both clocks)
+     - 0
+     - +13.8 (func), +9.9 (shift)
+     - 0
+     - 0 judged
+     - 69,602 cells
+   * - E-L1
+     - svr_lane_eco1
+     - ECO sign-off on C-6's lane
+     - +89.1
+     - (one figure for both clocks)
+     - 0
+     - +8.3 (func), +8.0 (shift)
+     - 0
+     - 0
+     - 3,321.4
+   * - E-T1
+     - svr_eco1
+     - ECO sign-off on C-6's top, stopped unfinished
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - L-S13
+     - svr_lane
+     - make signoff, clean checkout 1a89d95 (C-7)
+     - +89.1
+     - (one figure for both clocks)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,321.4
+   * - T-S9
+     - svr
+     - make signoff, clean checkout 1a89d95 (C-7)
+     - +75.8
+     - (one figure for both clocks)
+     - 0
+     - +13.8 (func), +9.9 (shift)
+     - 0
+     - 0 judged
+     - 69,602 cells
+   * - E-L2
+     - svr_lane_eco1
+     - ECO sign-off in C-7, release 1.2
+     - +89.1
+     - (one figure for both clocks)
+     - 0
+     - +8.3 (func), +8.0 (shift)
+     - 0
+     - 0
+     - 3,321.4
+   * - E-T2
+     - svr_eco1
+     - ECO sign-off in C-7, release 1.2
+     - +56.9
+     - (one figure for both clocks)
+     - 0
+     - +13.8 (func), +9.9 (shift)
+     - 0
+     - 0 judged
+     - 69,602 cells
 
 T-5, T-8, T-9, T-11 and T-12 are in the top closure record; their figures were not kept for this table in full. The
-records also hold the hand-off timing runs (H-1, H-2), the timing-model run M-1 and the drop runs against supply
-site spacing (I-2 to I-7).
+records also hold the hand-off timing runs (H-1, H-2), the timing-model runs M-1, M-2 and M-3, the drop runs
+against supply site spacing (I-2 to I-7), the release runs (R-L1 to R-L4, R-T1 to R-T3), the rebuild D-1 and the
+ECO's development runs (E-L0, E-T0).
 
 Records of the runs above:
 

@@ -82,6 +82,84 @@ The lane's LEF equals release 1.1's (checked by make). Masks that differ from re
 lane V1, M2, V2, M3, V3, M4; top's own wiring M2 to M7 and V1 to V6, since the changed nets are routed again whole
 and their old wiring reached M7. M1, the base layers and every frozen layer are unchanged.
 
-What is not done: the top's ECO sign-off (E-T1) and its release run (R-T3); a branch-only route that would keep
-the old wiring of nets that only gain a load, which would spare the top's upper masks.
+Clean-checkout run C-7: release 1.2
+-----------------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`` on a clean checkout of commit 1a89d95, with an
+empty build folder, in a new session on a machine of the same kind (15 cores), then the two release runs of ``make
+eco1-release`` on its layouts. The lane's release run was started by hand with the make target's command line
+(``-j 4``) while the top of release 1.1 was still in sign-off, and the top's once E-T2 had written its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - L-S13, sign-off of the lane of release 1.1
+     - SIGNOFF PASS, 27 checks
+   * - T-S9, sign-off of the top of release 1.1
+     - SIGNOFF PASS, 29 checks
+   * - Routed checks, views and hand-off timing of release 1.1
+     - passed: scan shift through every chain of both levels, the routed lane EQUIVALENT to its RTL, four-state
+       reset check on the RTL and the routed netlists (bad netlists fail), targets, hold report, views, hand-off
+       timing (every port group within 2 ps)
+   * - E-L2, sign-off of the ECO'd lane (``svr_lane_eco1``)
+     - SIGNOFF PASS, 28 checks
+   * - E-T2, sign-off of the ECO'd top (``svr_eco1``)
+     - SIGNOFF PASS, 30 checks (record written for the first time)
+   * - Checks on the ECO'd layouts
+     - passed: lane LEF equal to release 1.1's, scan shift through every chain of both levels, four-state reset
+       check of the ECO'd netlists, targets, hold report, views of both levels, hand-off timing (every port group
+       within 2 ps), timing models against flat timing (M-3), masks (frozen layers unchanged) and spare tables
+   * - R-L4, ``signoff run signoff/svr_lane_eco1.toml --release``
+     - SIGNOFF PASS, 29 checks
+   * - R-T3, ``signoff run signoff/svr_eco1.toml --release``
+     - SIGNOFF PASS, 31 checks (record among them)
+
+The routed DEFs of release 1.1 equal those of C-6 and D-1 byte for byte (MD5: lane 9526d455, top bde92895), so
+the 1.1 part of the run repeats C-6; its sign-off figures equal C-5's to the digits recorded,
+and the record of both 1.1 levels did not change. C-5's own files are gone and no checksum of them was kept, so the
+comparison with C-5 stands on the figures alone. The ECO'd lane's figures
+equal E-L1's.
+
+Frozen figures (sign-off's ``frozen`` check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells added, removed, moved, resized
+     - Nets rerouted
+     - Held unchanged (``[frozen]``)
+     - Layers that differ from release 1.1 (GDS XOR)
+   * - ``svr_lane_eco1`` (E-L2)
+     - 0, 0, 0, 0
+     - 18
+     - ports, clock tree, placement, base layers, pins, pin order, outline; V4, M5, V5, M6
+     - V1, M2, V2, M3, V3, M4
+   * - ``svr_eco1`` (E-T2)
+     - 0, 0, 0, 0
+     - 42
+     - ports, clock tree, placement, base layers, pins, pin order, outline; V7, M8, V8, M9
+     - V1 to V6 and M2 to M7 in the top's own wiring; inside the merged lanes, the lane's layers
+
+Worst slack by mode and corner (sign-off, ps; SS, TT, FF)::
+
+   svr_lane_eco1 (E-L2)
+     func   setup +89.1 +221.5 +259.3    hold +24.6 +14.7 +8.3
+     shift  setup +875.3 +904.0 +920.2   hold +24.6 +14.2 +8.0
+     static drop 0.25% VDD, 0.33% VSS    power 6.33 mW    23,845 placed cells
+   svr_eco1 (E-T2)
+     func   setup +56.9 +184.5 +231.1    hold +34.1 +21.8 +13.8
+     shift  setup +128.4 +227.7 +283.5   hold +23.1 +14.3 +9.9
+     static drop 1.59% VDD, 1.39% VSS    power 129.99 mW   69,602 placed cells
+     clock skew at the port registers 17.1 ps, clock slew at most 32.5 ps
+
+Against release 1.1 (T-S9) the top lost 18.9 ps of setup at SS in ``func``, on the new read-data logic
+(``s_axi_rready`` to ``s_axi_rdata[1]``); every other slack moved by less than 0.5 ps. The flat check on the
+ECO'd layouts (``make targets``) gives +36.8 ps on the same path with the flow's parasitics, hold +8.6 ps at FF
+in both modes, and a flat skew of 38.7 ps over every register of both levels (limit 100 ps; 38.4 ps in 1.1).
+
+What is not done: a branch-only route that would keep the old wiring of nets that only gain a load, which would
+spare the top's upper masks (M5 to M7 and V4 to V6 change only because the touched nets are routed again whole).
 

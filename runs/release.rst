@@ -5,7 +5,8 @@ Releases
 --------
 
 Each release is the commit from whose clean checkout one ``make signoff`` gave SIGNOFF PASS at both levels, and on
-whose layouts ``signoff run signoff/NAME.toml --release`` passed. The commits after it change only documents.
+whose layouts ``signoff run signoff/NAME.toml --release`` passed. The commits after it change only documents and
+the record of sign-off figures (``runs/signoff.csv``), which no build step reads.
 
 .. list-table::
    :header-rows: 1
@@ -22,10 +23,10 @@ whose layouts ``signoff run signoff/NAME.toml --release`` passed. The commits af
      - 686a001
      - C-5 (L-S11, T-S7), R-L2, R-T2
      - Spare cells, plain hand-off SDCs, shift-mode models of the top, one hold report, the lane's port bench
-   * - 1.2 (open)
-     - not yet released
-     - C-6 on 802578c, E-L1, R-L3; E-T1 and R-T3 outstanding
-     - Metal-only ECO: FEC bit labeling, SLVERR for read-only and write-only registers, ID 0x5356_5202
+   * - 1.2
+     - 1a89d95
+     - C-7 (L-S13, T-S9, E-L2, E-T2), R-L4, R-T3
+     - Metal-only ECO of 1.1: FEC bit labeling, SLVERR for read-only and write-only registers, ID 0x5356_5202
 
 The RTL has been frozen since commit 37bac0b. A clone holds no tags, so releases and the freeze are named by commit
 alone.
@@ -152,3 +153,48 @@ record of commit 686a001:
 
 * R-L2 (svr_lane): SIGNOFF PASS, 28 checks.
 * R-T2 (svr): SIGNOFF PASS, 30 checks.
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only ECO of both levels of release 1.1 for the chip team's change request (FEC bit
+labeling, SLVERR for a write to ID or LANE_STATUS and a read of TAP_COMMAND, ID 0x5356_5202). The ECO and its
+development runs are recorded in ``runs/eco1.rst``. Two clean-checkout runs of ``make signoff`` (4 threads for the
+flow, 8 jobs for the sign-off command) led to it:
+
+* C-6, on commit 802578c: release 1.1 was rebuilt and signed off (L-S12, T-S8), every project check passed on
+  both ECO'd layouts but the top's hand-off timing, and the ECO's sign-off steps stopped with SIGNOFF ERROR,
+  because the make target passed ``--release`` together with ``--record``. The ECO's sign-off runs now take no
+  release flag, and ``make eco1-release`` runs the release bars on the same layouts. On C-6's layouts the lane's
+  ECO was signed off (E-L1) and passed its release run (R-L3); the top's (E-T1) was stopped unfinished.
+* C-7, on commit 1a89d95, in a new session with an empty build folder, with ``SIGNOFF_RECORD=--record``: every step
+  passed. The table below gives each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - L-S13, sign-off of the lane of release 1.1
+     - SIGNOFF PASS, 27 checks
+   * - T-S9, sign-off of the top of release 1.1
+     - SIGNOFF PASS, 29 checks
+   * - Routed checks, views and hand-off timing of release 1.1
+     - passed: scan shift through every chain of both levels, the routed lane EQUIVALENT to its RTL, four-state
+       reset check on the RTL and the routed netlists (bad netlists fail), targets, hold report, views, hand-off
+       timing (every port group within 2 ps)
+   * - E-L2, sign-off of the ECO'd lane (``svr_lane_eco1``)
+     - SIGNOFF PASS, 28 checks
+   * - E-T2, sign-off of the ECO'd top (``svr_eco1``)
+     - SIGNOFF PASS, 30 checks (record written for the first time)
+   * - Checks on the ECO'd layouts
+     - passed: lane LEF equal to release 1.1's, scan shift through every chain of both levels, four-state reset
+       check of the ECO'd netlists, targets, hold report, views of both levels, hand-off timing (every port group
+       within 2 ps), timing models against flat timing (M-3), masks (frozen layers unchanged) and spare tables
+   * - R-L4, ``signoff run signoff/svr_lane_eco1.toml --release``
+     - SIGNOFF PASS, 29 checks
+   * - R-T3, ``signoff run signoff/svr_eco1.toml --release``
+     - SIGNOFF PASS, 31 checks (record among them)
+
+The record of E-T2's figures, which ``svr_eco1`` had not had before, was committed after the run in commit
+5ffc75c; R-T3 read it from the run's checkout before that commit, with the same content.

@@ -180,3 +180,28 @@ Not run
   once the views are written from the current stage folders.
 * The comparison with the ECO'd top's sign-off report, which did not exist yet.
 * A shift view of the lane, which M-1 found equal to the functional view within 0.23 ps.
+
+Run M-3, in C-7
+---------------
+
+``make signoff`` on a clean checkout of commit 1a89d95 (run C-7) ran the same check as its step
+``eco1-models-flat``, this time after the top's ECO sign-off (E-T2) and with views written from the final ECO'd
+layouts: timing models against flat timing PASS, and each bad input failed as above. Every figure in the tables
+above came out the same to the digits given. With E-T2's report present, the judge also set the sign-off
+command's mean arrival beside its own:
+
+========  =====  ======  ==========  ===============
+Clock     Mode   Corner  Top (ps)    Sign-off report
+========  =====  ======  ==========  ===============
+clk_core  func   SS      350.1       350.5
+clk_core  func   TT      262.5       263.4
+clk_core  func   FF      214.5       215.8
+clk_half  func   SS      361.7       361.8
+clk_half  func   TT      270.0       270.8
+clk_half  func   FF      220.1       221.2
+scan_clk  shift  SS      560.0       555.0
+scan_clk  shift  TT      399.9       396.9
+scan_clk  shift  FF      310.9       309.3
+========  =====  ======  ==========  ===============
+
+The integration notes take the mean arrivals, the forwarded clocks and the scan arcs of release 1.2 from M-3.
