@@ -116,6 +116,26 @@ eco1-release`` on its layouts. The lane's release run was started by hand with t
    * - R-T3, ``signoff run signoff/svr_eco1.toml --release``
      - SIGNOFF PASS, 31 checks (record among them)
 
+Excerpt of E-T2's summary (sign-off command, ``svr_eco1``; check, result, items, elapsed seconds)::
+
+   PASS  frozen       11 of 11 items passed, 390 s
+   PASS  equiv        6 of 6 items passed, 475 s
+   PASS  bench        16 of 16 items passed, 656 s
+   PASS  slack        36 of 36 items passed, 700 s
+   PASS  lvs          7 of 7 items passed, 1252 s
+   PASS  ir           2 of 2 items passed, 1991 s
+   PASS  mutants      2 of 2 items passed, 2703 s
+   PASS  drc          3 of 3 items passed, 4144 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS svr_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+and of R-T3's, on the same layouts with that record::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS svr_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
 The routed DEFs of release 1.1 equal those of C-6 and D-1 byte for byte (MD5: lane 9526d455, top bde92895), so
 the 1.1 part of the run repeats C-6; its sign-off figures equal C-5's to the digits recorded,
 and the record of both 1.1 levels did not change. C-5's own files are gone and no checksum of them was kept, so the
