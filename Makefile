@@ -11,8 +11,6 @@ include checks/checks.mk
 include tools/checks.mk
 include checks/models.mk
 include tools/models.mk
-include eco/eco1.mk
-include tools/eco1.mk
 
 .PHONY: lane-synth lane-place lane-place-ci lane-equivalence early-lane lane-picture lane-route lane-signoff
 
@@ -26,30 +24,26 @@ lane-route: svr_lane-route
 lane-signoff: svr_lane-signoff
 
 # SIGN-OFF
-# Each level of release 1.1 from the RTL to its GDS, the sign-off command, and the project's own checks on the
-# routed netlists, then the hand-off views and their timing. The ECO of release 1.2 follows on both routed levels
-# (tools/eco1.mk), with its sign-off runs and the same checks on the ECO'd layouts. The lane's ECO runs beside the
-# top of release 1.1, its log in eco1/lane.log. Every step runs even when an earlier one fails, so that one run
-# shows every miss; the target fails at the end if any step did. The ECO's release runs follow as make
-# eco1-release, once its figures are recorded.
+# Each level of the current release from the RTL to its GDS, the sign-off command, and the project's own checks on
+# the routed netlists, then the hand-off views, their timing and the timing models against flat timing. Every
+# step runs even when an earlier one fails, so that one run shows every miss; the target fails at the end if any
+# step did. The release runs follow as make release-runs, once the figures are recorded.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
-.PHONY: signoff lane-routed-checks top-routed-checks top-route top-signoff
+.PHONY: signoff release-runs lane-routed-checks top-routed-checks top-route top-signoff
 signoff_steps = status=0; for step in $(1); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "== $$step failed"; status=1; }; \
 	done; exit $$status
 
 signoff:
-	@mkdir -p $(BUILD_DIR)/eco1
-	@status=0; \
-	( $(call signoff_steps,lane-signoff lane-routed-checks) ) || status=1; \
-	( $(call signoff_steps,eco1-lane-signoff eco1-lane-routed-checks) ) > $(BUILD_DIR)/eco1/lane.log 2>&1 & lane_eco=$$!; \
-	( $(call signoff_steps,top-signoff top-routed-checks views handoff-timing) ) || status=1; \
-	wait $$lane_eco || status=1; \
-	echo "== eco1 lane (from eco1/lane.log)"; cat $(BUILD_DIR)/eco1/lane.log; \
-	( $(call signoff_steps,eco1-top-signoff eco1-top-routed-checks eco1-views eco1-handoff-timing eco1-models-flat eco1-masks eco1-spares) ) \
-	  || status=1; \
-	exit $$status
+	@$(call signoff_steps,lane-signoff lane-routed-checks top-signoff top-routed-checks views handoff-timing models-flat)
+
+# The release bars on the same layouts, each level in a folder of its own; the sign-off command compares each run
+# with the record that the commit holds.
+release-runs:
+	$(SIGNOFF) run signoff/svr_lane.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --release --out $(BUILD_DIR)/svr_lane/release
+	$(SIGNOFF) run signoff/svr.toml -D build=$(BUILD_DIR) $(svr_SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --release \
+	  --out $(BUILD_DIR)/svr/release
 
 # The top's check of its levels reads the lane's run, so the lane is signed off first.
 top-route: svr-route
@@ -83,12 +77,12 @@ lane-taps-%:
 
 # CONTINUOUS INTEGRATION
 # The checks of every landing, from a clean checkout: model tests, four-state reset check, bench, coverage and mutants at
-# both levels, the benches of the ECO's patched copy, the lane through global placement with its checks, equivalence
+# both levels, the lane through global placement with its checks, equivalence
 # of that netlist with the RTL, the early sign-off run of each level, the scan shift simulation of the placed lane,
 # and the project's checks on bad inputs.
 .PHONY: ci ci-model ci-bench ci-lane ci-early
 ci: ci-model fourstate targets-lms-loop targets-selftest hold-report-selftest views-check-selftest \
-  handoff-compare-selftest gds-layers-selftest spare-table-selftest ci-bench ci-eco1-bench ci-lane ci-early
+  handoff-compare-selftest spare-table-selftest ci-bench ci-lane ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -96,14 +90,6 @@ ci-model:
 ci-bench:
 	$(SIGNOFF) run signoff/svr_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/svr_lane -j $(THREADS)
 	$(SIGNOFF) run signoff/svr.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/svr -j $(THREADS)
-
-# The ECO's patched copy: its benches at both levels. Its mutants run in make signoff only, for CI's time.
-.PHONY: ci-eco1-bench
-ci-eco1-bench: eco1-source
-	$(SIGNOFF) run signoff/svr_lane_eco1.toml -D build=$(BUILD_DIR) --only lock,design,bench --out $(BUILD_DIR)/ci/svr_lane_eco1 \
-	  -j $(THREADS)
-	$(SIGNOFF) run signoff/svr_eco1.toml -D build=$(BUILD_DIR) --only lock,design,bench --out $(BUILD_DIR)/ci/svr_eco1 \
-	  -j $(THREADS)
 
 ci-lane: lane-place-ci
 	$(MAKE) --no-print-directory svr_lane_EQ_NETLIST=$(svr_lane_STAGES)/3_3_place_gp.v svr_lane-equivalence
@@ -114,4 +100,5 @@ ci-early: ci-lane
 	$(MAKE) --no-print-directory early-lane
 	$(MAKE) --no-print-directory svr-early-ci
 
-include checks/eco1_checks.mk
+include checks/spares.mk
+include release.mk

@@ -46,6 +46,12 @@ SINE_TABLE = [int(math.floor(511 * math.sin(m * math.pi / 128) + 0.5)) for m in 
 
 GRAY_LEVEL = {0b00: -3, 0b01: -1, 0b11: 1, 0b10: 3}
 
+# FEC LABELING
+# The lane port sets bit 0 of each rail for an outer level, as the FEC decoder labels it, so the slicer's bit 0 is
+# inverted between the decision register and dec_data. A negation still inverts bit 1 only.
+FEC_LABEL_MASK = 0x555
+FEC_LEVEL = {0b01: -3, 0b00: -1, 0b10: 1, 0b11: 3}
+
 
 def saturate(value, bits):
     low = -(1 << (bits - 1))
@@ -283,7 +289,7 @@ class Lane:
         decision, levels = self._slice(derotated)
         error = self._error(levels)
         error_valid = self.output_valid
-        dec_data = rotate_decision(self.decision, self.quadrant)
+        dec_data = rotate_decision(self.decision, self.quadrant) ^ FEC_LABEL_MASK
         dec_valid = self.error_valid
         if self.load_strobe:
             accumulator = self.staging << ACCUMULATOR_EXTRA

@@ -4,12 +4,12 @@ from contextlib import contextmanager
 from pathlib import Path
 
 from model import channelizer, svr_model
-from model.lane import OUTPUT_BITS, STEP, TAPS_PER_PATH, Lane, pack_tap_set, rotate_decision
+from model.lane import FEC_LEVEL, OUTPUT_BITS, STEP, TAPS_PER_PATH, Lane, pack_tap_set, rotate_decision
 
 SAMPLES_PER_SYMBOL = 20
 SUBCARRIER_SPACING = 1 / SAMPLES_PER_SYMBOL      # cycles per converter sample
 LEVELS = np.array([-3, -1, 1, 3])
-GRAY = {-3: 0b00, -1: 0b01, 1: 0b11, 3: 0b10}
+GRAY = {level: bits for bits, level in FEC_LEVEL.items()}
 
 ROLL_OFF = 0.05
 ROTATION_DEGREES = 12.0

@@ -2,7 +2,8 @@ import numpy as np
 import pytest
 
 from model import lane as lane_model
-from model.lane import Lane, GRAY_LEVEL, identity_taps, pack_tap_set, unpack_tap_set, rotate_decision
+from model.lane import (Lane, FEC_LABEL_MASK, FEC_LEVEL, GRAY_LEVEL, identity_taps, pack_tap_set, slice_rail,
+                        unpack_tap_set, rotate_decision)
 
 LEVEL_SCALE = 32
 
@@ -44,8 +45,8 @@ def lane_signal(rng, symbol_count, delay=0.0, phase=0.0, drift=0.0, noise=0.0, m
 
 
 def decision_bits(symbol_vector):
-    """12-bit decision word of three transmitted symbols."""
-    gray = {level: bits for bits, level in GRAY_LEVEL.items()}
+    """12-bit dec_data word of three transmitted symbols."""
+    gray = {level: bits for bits, level in FEC_LEVEL.items()}
     word = 0
     for o, value in enumerate(symbol_vector):
         word |= (gray[int(value.real)] << (4 * o)) | (gray[int(value.imag)] << (4 * o + 2))
@@ -155,16 +156,32 @@ def test_quadrant_setting_turns_decisions(quadrant):
         assert turn == pytest.approx(1)
 
 
-def test_quadrant_rotation_on_gray_bits():
-    """Each quarter turn maps (I, Q) to (-Q, I) on every output."""
+@pytest.mark.parametrize("labels", [GRAY_LEVEL, FEC_LEVEL], ids=["slicer", "port"])
+def test_quadrant_rotation_on_gray_bits(labels):
+    """Each quarter turn maps (I, Q) to (-Q, I) on every output, in the slicer's and in the port's labeling."""
     for decision in range(4096):
         for quadrant in range(4):
             rotated = rotate_decision(decision, quadrant)
+            assert rotate_decision(decision ^ FEC_LABEL_MASK, quadrant) == rotated ^ FEC_LABEL_MASK
             for o in range(3):
-                value = GRAY_LEVEL[(decision >> (4 * o)) & 3] + 1j * GRAY_LEVEL[(decision >> (4 * o + 2)) & 3]
+                value = labels[(decision >> (4 * o)) & 3] + 1j * labels[(decision >> (4 * o + 2)) & 3]
                 turned = value * 1j ** quadrant
-                assert GRAY_LEVEL[(rotated >> (4 * o)) & 3] == turned.real
-                assert GRAY_LEVEL[(rotated >> (4 * o + 2)) & 3] == turned.imag
+                assert labels[(rotated >> (4 * o)) & 3] == turned.real
+                assert labels[(rotated >> (4 * o + 2)) & 3] == turned.imag
+
+
+def test_port_labels_each_level_as_the_fec_decoder():
+    """dec_data sets bit 1 of a rail for a positive level and bit 0 for an outer one: -3 01, -1 00, +1 10, +3 11."""
+    fec_bits = {-3: 0b01, -1: 0b00, 1: 0b10, 3: 0b11}
+    for level, bits in fec_bits.items():
+        rail = slice_rail(level * lane_model.LEVEL_SPACING // 2)
+        assert GRAY_LEVEL[rail] == level
+        lane = Lane()
+        lane.core_reset()
+        lane.decision = sum(rail << (2 * r) for r in range(6))
+        dec_data, _ = lane.step_symbol((0, 0, 0), (0, 0, 0))
+        assert [(dec_data >> (2 * r)) & 3 for r in range(6)] == [bits] * 6
+        assert FEC_LEVEL[bits] == level
 
 
 def test_taps_saturate_without_wrapping():

@@ -5,7 +5,7 @@ import pytest
 
 from model import lane as lane_model
 from model import channelizer, stimulus, svr_model
-from model.lane import TAP_FRACTION, TAPS_PER_PATH, rotate_decision
+from model.lane import FEC_LABEL_MASK, TAP_FRACTION, TAPS_PER_PATH, rotate_decision
 
 SPARSE = stimulus.CASES["sparse"]
 CHECKED_LANES = tuple(m - 1 for m in SPARSE["subcarriers"])
@@ -93,8 +93,8 @@ def sweep_point(step, later_preset=False):
     for lane in CHECKED_LANES:
         history = result["lanes"][lane].history
         decisions = [(result["fec_data"][line] >> (12 * lane)) & 0xFFF for line in lines]
-        # fec line L carries the decision sliced at lane step L - 1
-        assert decisions == [history[line - 1]["decision"] for line in lines]
+        # fec line L carries the decision sliced at lane step L - 1, in the FEC decoder's labeling
+        assert decisions == [history[line - 1]["decision"] ^ FEC_LABEL_MASK for line in lines]
 
         # Quadrant and symbol alignment
         # A delay of up to one symbol moves each decision onto the same or the next lane symbol.
