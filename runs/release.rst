@@ -28,8 +28,42 @@ the record of sign-off figures (``runs/signoff.csv``), which no build step reads
      - C-7 (L-S13, T-S9, E-L2, E-T2), R-L4, R-T3
      - Metal-only ECO of 1.1: FEC bit labeling, SLVERR for read-only and write-only registers, ID 0x5356_5202
 
-The RTL has been frozen since commit 37bac0b. A clone holds no tags, so releases and the freeze are named by commit
-alone.
+The RTL was frozen from commit 37bac0b to release 1.2; release 2.0 opens it for power work, each change named in
+its commit. A clone holds no tags, so releases are named by commit alone.
+
+Building a release
+~~~~~~~~~~~~~~~~~~
+
+``make release-build RELEASE=<commit>`` checks the commit out in a work tree of its own under the build folder
+(``git worktree``) and runs that commit's own make targets there, in a clean environment and with a build folder
+of its own; the targets and the checksums to compare for each release are listed in ``release.mk``. Main's own
+``make signoff`` builds the current sources only. Releases 1.0 and 1.1 build with their commit's own
+``make signoff``; release 1.2's ECO stage also ran from its commit's ``make signoff``.
+
+Run B-1 (``make release-build RELEASE=1a89d95 THREADS=4``, in this machine's session of 24 December 2026) built
+release 1.2 through the ECO'd routed DEFs of both levels: the lane and top of 1.1 (``svr_lane-eco1`` and
+``svr-route``), then the ECO of both levels (``svr_lane-eco1``, ``svr-eco1``). Routed DEFs, MD5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - B-1
+     - Recorded for C-7
+   * - 1.1 lane (``svr_lane/stages/6_final.def``)
+     - 9526d4554f2a6bedcfeac498b1d4b3fa
+     - 9526d4554f2a6bedcfeac498b1d4b3fa (equal)
+   * - 1.1 top (``svr/stages/6_final.def``)
+     - bde928951a2eb9a11bc0126e56039415
+     - bde928951a2eb9a11bc0126e56039415 (equal)
+   * - 1.2 lane, ECO'd (``eco1/svr_lane/stages/6_final.def``)
+     - aa2e21c998fde418db3e10f9d62e6cc9
+     - aa2e21c998fde418db3e10f9d62e6cc9 (read off C-7's build folder, equal)
+   * - 1.2 top, ECO'd (``eco1/svr/stages/6_final.def``)
+     - 367a6830e162571db1a18f7294e1d00a
+     - 367a6830e162571db1a18f7294e1d00a (read off C-7's build folder, equal)
+
+B-1 ran the flow steps only, not the sign-off command; the sign-off of these layouts is C-7's.
 
 Release 1.0
 -----------
