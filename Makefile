@@ -82,7 +82,7 @@ lane-taps-%:
 # and the project's checks on bad inputs.
 .PHONY: ci ci-model ci-bench ci-lane ci-early
 ci: ci-model fourstate targets-lms-loop targets-selftest hold-report-selftest views-check-selftest \
-  handoff-compare-selftest spare-table-selftest ci-bench ci-lane ci-early
+  handoff-compare-selftest spare-table-selftest footprint-selftest ci-bench ci-lane ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -101,4 +101,5 @@ ci-early: ci-lane
 	$(MAKE) --no-print-directory svr-early-ci
 
 include checks/spares.mk
+include checks/footprint.mk
 include release.mk
