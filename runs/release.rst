@@ -41,8 +41,8 @@ of its own; the targets and the checksums to compare for each release are listed
 ``make signoff``; release 1.2's ECO stage also ran from its commit's ``make signoff``.
 
 Run B-1 (``make release-build RELEASE=1a89d95 THREADS=4``, in this machine's session of 24 December 2026) built
-release 1.2 through the ECO'd routed DEFs of both levels: the lane and top of 1.1 (``svr_lane-eco1`` and
-``svr-route``), then the ECO of both levels (``svr_lane-eco1``, ``svr-eco1``). Routed DEFs, MD5:
+release 1.2 through the ECO'd routed DEFs of both levels: the lane of 1.1 and its ECO (``svr_lane-eco1``), the top
+of 1.1 (``svr-route``), then the top's ECO (``svr-eco1``). Routed DEFs, MD5:
 
 .. list-table::
    :header-rows: 1

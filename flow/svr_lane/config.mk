@@ -45,10 +45,13 @@ export SPARE_GRID = 5 3
 export SPARE_FOCUS = u_regs.* 6 u_lms.* 6
 
 # CLOCK TREE
-# BUFx12f cells on M4 to M6, within the lane's budgets of 240 ps insertion and 60 ps skew across both
-# branches. Timing repair follows the tree in after_cts.tcl, once the port budgets have been read again against
-# the registers' clock arrival.
-export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -max_sink_slew 60
+# On M4 to M6, within the lane's budgets of 240 ps insertion and 60 ps skew across both branches. The root is a
+# BUFx12f; the tree builder may take BUFx4f and BUFx6f below it, where release 1.2 had BUFx12f everywhere. On
+# release 1.2's placement that cut the tree's power at TT by 39% (0.75 to 0.46 mW, the workload's activity, wires
+# estimated from placement) with insertion and skew unchanged. Timing repair follows
+# the tree in after_cts.tcl, once the port budgets have been read again against the registers' clock arrival.
+export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -max_skew 40 -max_sink_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/after_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
