@@ -82,7 +82,8 @@ lane-taps-%:
 # and the project's checks on bad inputs.
 .PHONY: ci ci-model ci-bench ci-lane ci-early
 ci: ci-model fourstate targets-lms-loop targets-selftest hold-report-selftest views-check-selftest \
-  handoff-compare-selftest spare-table-selftest footprint-selftest ci-bench ci-lane ci-early
+  handoff-compare-selftest spare-table-selftest footprint-selftest \
+  power-breakdown-selftest ci-bench ci-lane ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -102,4 +103,5 @@ ci-early: ci-lane
 
 include checks/spares.mk
 include checks/footprint.mk
+include checks/power.mk
 include release.mk
