@@ -41,6 +41,9 @@ export MIN_CLK_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Every signal pin at its place in release 1.2's layout (a drop-in), set before global placement.
+export PRE_GLOBAL_PLACE_TCL = $(COMMON_DIR)/pin_positions.tcl
+export PIN_REFERENCE = $(abspath checks/reference/svr_footprint.txt)
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/after_global_place.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(abspath $(TOP_DIR)/repair_placed.tcl)

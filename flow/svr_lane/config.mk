@@ -32,6 +32,9 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Every signal pin at its place in release 1.2's layout (a drop-in), set before global placement.
+export PRE_GLOBAL_PLACE_TCL = $(COMMON_DIR)/pin_positions.tcl
+export PIN_REFERENCE = $(abspath checks/reference/svr_lane_footprint.txt)
 export POST_GLOBAL_PLACE_TCL = $(abspath $(LANE_DIR)/after_global_place.tcl)
 export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/after_detail_place.tcl
