@@ -83,7 +83,7 @@ lane-taps-%:
 .PHONY: ci ci-model ci-bench ci-lane ci-early
 ci: ci-model fourstate targets-lms-loop targets-selftest hold-report-selftest views-check-selftest \
   handoff-compare-selftest spare-table-selftest footprint-selftest \
-  power-breakdown-selftest ci-bench ci-lane ci-early
+  power-breakdown-selftest bank-clock-edges bank-clock-edges-selftest ci-bench ci-lane ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -104,4 +104,6 @@ ci-early: ci-lane
 include checks/spares.mk
 include checks/footprint.mk
 include checks/power.mk
+include checks/bank_clock.mk
+include tools/bank_clock.mk
 include release.mk

@@ -1,15 +1,17 @@
 source [file join [file dirname [info script]] hub_logic.tcl]
 
 # TAP-BANK CLOCKS
-# Each tap bank's clock pin joins the tree net, of the same edge as its old net, whose arrival at the slow
-# corner, with the 20 ps of the bank's own buffer, is nearest 60 ps ahead of the mean arrival at the registers
-# that drive the bank's inputs.
+# Each tap bank's clock gate joins the tree net, of the same edge as its old net, whose arrival at the slow
+# corner, with the gate's 35 ps and the 20 ps of the bank's own buffer, is nearest 60 ps ahead of the mean
+# arrival at the registers that drive the bank's inputs. The gate drives the buffer and the buffer the bank's
+# pin, since a gate driving the 25 fF pin alone would give it about 150 ps of slew at SS.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set lead_ps 60.0
 set bank_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set buffer_ps 20.0
+set gate_ps 35.0
 set bank_nets {}
 
 proc tree_nets {net} {
@@ -54,7 +56,7 @@ proc driver_location {net} {
 # Targets first, since every join moves the arrivals that later ones would read
 set joins {}
 foreach entry $::svr_sram_clocks {
-  lassign $entry name clock_pin net_name
+  lassign $entry name clock_pin net_name gate_name
   set inputs [expr {$clock_pin eq "rclk" ? {ren_in raddr_in*} : {wen_in waddr_in* wdata_in* wmask_in*}}]
   set starts [get_fanin -to [get_pins [lmap input $inputs { string cat $name / $input }]] -startpoints_only -flat]
   set arrivals {}
@@ -67,13 +69,13 @@ foreach entry $::svr_sram_clocks {
   if {[llength $arrivals]} {
     set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead_ps}]
   }
-  lappend joins [list $name $clock_pin $net_name $target]
+  lappend joins [list $name $clock_pin $net_name $target $gate_name]
 }
 
 # Only tree nets driven within reach of the bank are taken, so that no net is drawn across the hub.
 set reach [expr {25 * [[$block getDb] getDbuPerMicron]}]
 foreach join $joins {
-  lassign $join name clock_pin net_name target
+  lassign $join name clock_pin net_name target gate_name
   lassign [[$block findInst $name] getLocation] macro_x macro_y
   set choice [$block findNet $net_name]
   set best ""
@@ -93,7 +95,7 @@ foreach join $joins {
     if {$target eq "" || $distance > $reach} continue
     set arrival [driver_arrival $net]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
-    set gap [expr {abs($arrival + $buffer_ps - $target)}]
+    set gap [expr {abs($arrival + $gate_ps + $buffer_ps - $target)}]
     if {$best eq "" || $gap < $best} {
       set best $gap
       set choice $net
@@ -103,24 +105,33 @@ foreach join $joins {
   puts "$name/$clock_pin: target $target ps, joined [$choice getName]"
 
   # The tree was balanced for its registers alone, so the bank's wire, up to 25 um across the strip, would slow
-  # the edges at the registers of the net that it joins (62.6 ps at one, against 60, in run T-S5). The bank gets
-  # a buffer of its own beside that net's driver, which drives the long wire.
+  # the edges at the registers of the net that it joins (62.6 ps at one, against 60, in run T-S5). The gate and
+  # the bank's buffer stand beside that net's driver, and the buffer drives the long wire.
+  set gate [$block findInst $gate_name]
+  set macro_pin [[$block findInst $name] findITerm $clock_pin]
+  set gated_net [$macro_pin getNet]
   set buffer [odb::dbInst_create $block $bank_buffer ${name}_${clock_pin}_buffer]
   set bank_net [odb::dbNet_create $block ${name}_${clock_pin}_clock]
   $bank_net setSigType CLOCK
+  $gated_net setSigType CLOCK
   dict set bank_nets [$bank_net getName] 1
-  [$buffer findITerm A] connect $choice
+  [$gate findITerm CLK] connect $choice
+  $macro_pin disconnect
+  [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $bank_net
-  [[$block findInst $name] findITerm $clock_pin] connect $bank_net
+  $macro_pin connect $bank_net
   lassign [driver_location $choice] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  foreach cell [list $gate $buffer] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
 }
 global_connect
 estimate_parasitics -placement
 foreach join $joins {
-  lassign $join name clock_pin
-  puts [format "%s/%s arrival %s ps" $name $clock_pin [get_property [get_pins $name/$clock_pin] arrival_max_rise]]
+  lassign $join name clock_pin net_name target
+  set arrival [get_property [get_pins $name/$clock_pin] arrival_max_rise]
+  puts [format "%s/%s arrival %s ps, target %s ps" $name $clock_pin $arrival $target]
 }
 
 source [file join [file dirname [info script]] .. common after_cts.tcl]
