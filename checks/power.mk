@@ -11,6 +11,8 @@ POWER_NETLIST_svr ?= $(BUILD_DIR)/svr/stages/6_final.v
 POWER_LIMITS_svr_lane ?= signoff/svr_lane.limits.toml
 POWER_LIMITS_svr ?= signoff/svr.limits.toml
 power_lane_svr_lane =
+# Release 2.0's bound on each tap bank in the per-instance list, the figure that the IR budget counts
+POWER_BOUNDS_svr ?= --macro-max fakeregfile_64x64=1.5
 power_lane_svr = --lane-report $(POWER_RUN_svr_lane)/report.json
 
 .PHONY: power-breakdown power-breakdown-selftest
@@ -21,7 +23,7 @@ power-breakdown:
 	  --netlist $(POWER_NETLIST_svr_lane) --limits $(POWER_LIMITS_svr_lane) $(power_lane_svr_lane) \
 	  --rst $(POWER_DIR)/svr_lane.rst --json $(POWER_DIR)/svr_lane.json
 	$(PYTHON) checks/power_breakdown.py --level svr --power-dir $(POWER_RUN_svr) \
-	  --netlist $(POWER_NETLIST_svr) --limits $(POWER_LIMITS_svr) $(power_lane_svr) \
+	  --netlist $(POWER_NETLIST_svr) --limits $(POWER_LIMITS_svr) $(power_lane_svr) $(POWER_BOUNDS_svr) \
 	  --rst $(POWER_DIR)/svr.rst --json $(POWER_DIR)/svr.json
 
 # SELF-TEST
@@ -68,4 +70,12 @@ power-breakdown-selftest:
 	cp -r $(POWER_CASES)/good $(POWER_SELFTEST)/missing_file && rm $(POWER_SELFTEST)/missing_file/power/clocks.log
 	! $(call power_case,missing_file)
 	grep -q '^FAIL svr: register and clock grouping .*/power/clocks.log is missing' $(POWER_SELFTEST)/missing_file.txt
-	@echo "power breakdown self-test: the good case passes and the four bad cases fail as they should"
+	$(call power_case,good) --macro-max fakeregfile_64x64=4.5
+	grep -qx 'macro u_tap_bank0.u_ram (fakeregfile_64x64): 4.4122 mW, within 4.5000 mW' $(POWER_SELFTEST)/good.txt
+	! $(call power_case,good) --macro-max fakeregfile_64x64=1.5
+	grep -qx 'FAIL svr: u_tap_bank0.u_ram (fakeregfile_64x64) draws 4.4122 mW in the per-instance list, over its bound of 1.5000 mW' \
+	  $(POWER_SELFTEST)/good.txt
+	test ! -e $(POWER_SELFTEST)/good.rst
+	! $(call power_case,good) --macro-max fakeram_none=1.5
+	grep -q '^FAIL svr: --macro-max fakeram_none=1.5: no instance of fakeram_none' $(POWER_SELFTEST)/good.txt
+	@echo "power breakdown self-test: the good case passes, the four bad cases and the two bank bounds fail as they should"

@@ -709,6 +709,8 @@ def main():
                         help="power added to each instance of CELL, as the sign-off configuration states")
     parser.add_argument("--lane-mw", type=float, help="each lane's power from its own run")
     parser.add_argument("--lane-report", help="the lane run's report.json, for --lane-mw")
+    parser.add_argument("--macro-max", action="append", default=[], metavar="CELL=MW",
+                        help="bound on each instance of CELL in the per-instance list (Liberty power, no adder)")
     parser.add_argument("--tolerance", type=float, default=0.5, help="percent of the sign-off figure")
     parser.add_argument("--rst", required=True)
     parser.add_argument("--json", required=True)
@@ -734,6 +736,29 @@ def main():
               f"(at most {args.tolerance} %)")
         if result["macros_without_adder"]:
             print(f"FAIL {args.level}: no adder given for {', '.join(result['macros_without_adder'])}")
+        return 1
+    # BOUNDS
+    # Each instance of a bounded macro, by the per-instance list alone. A bound on a cell with no instance fails.
+    bound_failed = False
+    for item in args.macro_max:
+        cell, _, value = item.partition("=")
+        try:
+            bound = float(value)
+        except ValueError:
+            print(f"FAIL {args.level}: --macro-max {item}: no number")
+            return 1
+        listed = result["macro_instances_mw"].get(cell, {})
+        if not listed:
+            print(f"FAIL {args.level}: --macro-max {item}: no instance of {cell} in the per-instance list")
+            return 1
+        for name, figure in sorted(listed.items()):
+            verdict = "within" if figure <= bound else "over"
+            print(f"macro {name} ({cell}): {figure:.4f} mW, {verdict} {bound:.4f} mW")
+            if figure > bound:
+                print(f"FAIL {args.level}: {name} ({cell}) draws {figure:.4f} mW in the per-instance list, "
+                      f"over its bound of {bound:.4f} mW")
+                bound_failed = True
+    if bound_failed:
         return 1
     with open(args.rst, "w") as handle:
         handle.write(result.pop("rst"))
@@ -823,6 +848,10 @@ def breakdown(args):
 
     macros_without_adder = sorted({row["cell"] for row in instances.values()
                                    if not STANDARD_CELL.search(row["cell"]) and row["cell"] not in adders})
+    macro_instances = defaultdict(dict)
+    for name, row in instances.items():
+        if not STANDARD_CELL.search(row["cell"]) and row["cell"] != "svr_lane":
+            macro_instances[row["cell"]][name] = mw(row["total"])
     listed_total = sum(row["total"] for row in instances.values())
     adder_total = sum(adders[cell] * 1e-3 * count for cell, count in adder_count.items())
     total = listed_total + adder_total
@@ -891,6 +920,7 @@ def breakdown(args):
         "report": {key: report[key] for key in ("name", "top", "verdict", "status", "notes")},
         "adders_mw": adders,
         "macros_without_adder": macros_without_adder,
+        "macro_instances_mw": macro_instances,
         "listed_total_mw": mw(listed_total),
         "adder_total_mw": mw(adder_total),
         "total_mw": mw(total),

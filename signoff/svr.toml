@@ -370,3 +370,18 @@ reason = "registers are 32-bit words at aligned addresses, and the register file
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the register file answers OKAY or SLVERR only, so bit 0 of each response is always zero"
+
+# POWER GOALS OF RELEASE 2.0
+# On the bench's workload, functional mode at TT, the lanes counted by their own run: the whole block at most
+# 86.4 mW (eight lanes at 5.70, the top's own cells at 28.8 and eight tap banks at 1.5), and the top's own cells,
+# its clock gates included, at most 28.8 mW. The run's macro power holds the lanes and the tap banks, so the top's
+# own cells are the rest. Release 1.2 (run E-T2): 129.99 and 32.01 mW. Each tap bank's own figure in the
+# per-instance list (at most 1.5 mW) has no figure here and is the project's power breakdown check.
+[[goal]]
+figure = "power_mw"
+max = 86.4
+
+[[goal]]
+figure = "top_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.8

@@ -103,3 +103,10 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 top = "svr_lane_tb"
 files = ["tb/svr_lane_tb.sv"]
 plusargs = ["+test=ports"]
+
+# POWER GOAL OF RELEASE 2.0
+# The lane's power on the bench's workload, functional mode at TT (the limits' power corner and method), at most
+# 5.70 mW, against 6.33 mW in release 1.2 (run E-L2).
+[[goal]]
+figure = "power_mw"
+max = 5.70
