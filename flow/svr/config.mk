@@ -58,10 +58,16 @@ export SPARE_GRID = 12 4
 export SPARE_FOCUS = u_axi_regs.* 14 u_tap_ctrl.* 14
 
 # CLOCK TREE
-# BUFx12f cells, as in the lane. The tree builder balances the top's registers against the lanes' clock pins
-# with the insertion that the lane's views carry. The tap banks' clock pins are taken off before the tree and
-# hung on it afterwards, ahead of the registers that drive them (before_cts.tcl, after_cts.tcl).
-export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 40 -max_sink_slew 60
+# A BUFx12f root, with BUFx4f and BUFx6f allowed below it, as in the lane; release 1.2 had BUFx12f everywhere
+# (405 of them, 6.2 mW at TT on the workload, a fifth of the top's own power). On 1.2's placement the smaller
+# buffers cut the tree's estimated power by about 0.7 mW (3.1 to 2.4 mW, placement wires, the workload's
+# activity) for 24 more buffers and about 10 ps more insertion (227 to 385 ps against 217 to 377). The tree
+# builder balances the top's registers against the lanes' clock pins with the insertion that the lane's views
+# carry. Each tap bank's clock gates are taken off the tree before it is built and joined to it afterwards, at
+# the arrival that keeps the macro's clock pins ahead of the registers that drive them (before_cts.tcl,
+# after_cts.tcl).
+export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -max_skew 40 -max_sink_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(abspath $(TOP_DIR)/before_cts.tcl)
 export POST_CTS_TCL = $(abspath $(TOP_DIR)/after_cts.tcl)
