@@ -27,6 +27,23 @@ KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_DONT_USE := $(KIT_DONT_USE) DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
 FLOW_DONT_USE := $(KIT_DONT_USE) DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*
 
+# CLOCK GATING
+# Synthesis turns the enable groups of the listed instances into clock gates, and CLOCK_GATING=0 builds both levels
+# without them. The gate is the cell of the RTL's clock_gate wrapper: at SS it drives about 10 fF within the 60 ps
+# sink slew (ICGx1 about 5 fF), and the flow keeps every ICG barred, so it neither sizes nor adds one.
+# The minimum group follows from the TT Liberty at 20 ps clock slew, per clk_half cycle: an idle SDFHx1 draws
+# 1.250 fJ at its clock pin, and its 0.49 fF pin costs 0.240 fJ on the clock net. A closed ICGx2 draws 0.391 fJ, an
+# open one 1.759 fJ with 12 fF behind it, and its 2.27 fF clock pin costs 1.112 fJ in either state. A gate that is
+# open half the time saves 0.745 N fJ against 0.196 + 0.880 + 1.112 = 2.188 fJ, so it pays from N = 3 on.
+# The lists hold the groups whose enable is low on the workload for all but a few cycles (tap access, register
+# access, fill counters). The lane's enables come from its ports, and synthesis gates none of those behind a clock
+# that the constraints define on a pin, so the lane gets no gates yet.
+CLOCK_GATING ?= 1
+CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
+CLOCK_GATE_MIN_BITS := 3
+svr_lane_GATED ?= u_regs u_input
+svr_GATED ?= u_tap_ctrl u_axi_regs u_gather
+
 design_top = $(shell $(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' designs/$(1).json)
 design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
@@ -42,6 +59,7 @@ $(1)_NETLIST := $$($(1)_SYNTH)/$(1).v
 $(1)_WORK := $$(abspath $$($(1)_ROOT)/orfs)
 $(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_STAGES := $$(abspath $$($(1)_ROOT)/stages)
+$(1)_GATING := $$(if $$(filter 1,$$(CLOCK_GATING)),$$($(1)_GATED))
 $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) FLOW_VARIANT=base \
   OPENROAD_EXE=$$(ROUTER) NUM_CORES=$$(THREADS) DONT_USE_CELLS="$$(FLOW_DONT_USE)" \
@@ -54,11 +72,21 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 
 $(1)-synth: $$($(1)_NETLIST)
 
-$$($(1)_NETLIST): $$($(1)_FILES) designs/$(1).json constraints/$(1)_flow.sdc constraints/$(1)_func.sdc tools/synth.tcl tools/flow.mk
+# The gating settings of the last synthesis, rewritten only when they change, so that CLOCK_GATING on the command
+# line starts a new synthesis.
+$$($(1)_SYNTH)/gating.txt: FORCE
+	mkdir -p $$(@D)
+	echo '$$($(1)_GATING) $$(CLOCK_GATE_CELL) $$(CLOCK_GATE_MIN_BITS)' > $$@.new
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$$($(1)_NETLIST): $$($(1)_FILES) designs/$(1).json constraints/$(1)_flow.sdc constraints/$(1)_func.sdc tools/synth.tcl \
+  tools/flow.mk $$($(1)_SYNTH)/gating.txt
 	mkdir -p $$($(1)_SYNTH)
 	printf '%s\n' $$($(1)_FILES) > $$($(1)_SYNTH)/files.f
-	rm -rf $$($(1)_SYNTH)/stages
+	rm -rf $$($(1)_SYNTH)/stages $$($(1)_SYNTH)/hints
 	SYNTH_TOP=$$($(1)_TOP) SYNTH_FILELIST=$$($(1)_SYNTH)/files.f SYNTH_PARAMS="$$($(1)_PARAMS)" \
+	SYNTH_CLOCK_GATING_SCOPE="$$($(1)_GATING)" SYNTH_CLOCK_GATE_CELL=$$(CLOCK_GATE_CELL) \
+	SYNTH_CLOCK_GATE_MIN_BITS=$$(CLOCK_GATE_MIN_BITS) SYNTH_HINTS=$$($(1)_SYNTH)/hints \
 	SYNTH_SDC=constraints/$(1)_flow.sdc SYNTH_LIBS="$$(slow_libs)" SYNTH_LEFS="$$(CELL_LEFS)" \
 	SYNTH_RC=$$(PLATFORM_DIR)/setRC.tcl SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_THREADS=$$(THREADS) \
 	SYNTH_STAGES=$$($(1)_SYNTH)/stages SYNTH_OUT=$$@.tmp \
@@ -81,14 +109,15 @@ $$($(1)_RESULTS)/1_2_yosys.sdc: constraints/$(1)_flow.sdc constraints/$(1)_func.
 	cp $$< $$@
 	mv $$@.sum $$@.done
 
-$$($(1)_ROOT)/floorplan.mk: $$($(1)_NETLIST) flow/$(1)/floorplan.py
-	$$(PYTHON) flow/$(1)/floorplan.py --netlist $$< --lef $$(CELL_LEFS) --out $$@
+$$($(1)_ROOT)/floorplan.mk: $$($(1)_NETLIST) flow/$(1)/floorplan.py checks/reference/$(1)_footprint.txt
+	$$(PYTHON) flow/$(1)/floorplan.py --netlist $$< --lef $$(CELL_LEFS) --outline checks/reference/$(1)_footprint.txt \
+	  --out $$@
 
 # The flow does not follow its settings and hooks, so a change in their content removes the first database that
 # they shape: the floorplan's for the outline, the level's own scripts and config.mk, the placement's for the common
 # placement hooks. Each stamp holds the checksum of what it covers.
 $$($(1)_ROOT)/floorplan.stamp: $$($(1)_ROOT)/floorplan.mk $$(wildcard flow/$(1)/*.tcl) flow/$(1)/config.mk \
-  flow/common/scan_swap.tcl flow/common/after_pdn.tcl flow/common/wire_rc.tcl
+  flow/common/scan_swap.tcl flow/common/clock_gate_scan.tcl flow/common/after_pdn.tcl flow/common/wire_rc.tcl
 	cat $$^ | md5sum > $$@.new
 	cmp -s $$@.new $$@ || rm -f $$($(1)_RESULTS)/2_1_floorplan.odb
 	mv $$@.new $$@
@@ -180,8 +209,9 @@ $(1)-orfs-%: $$($(1)_INPUTS)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its
 # inputs one level below. Scan flops are compared with scan_en held low, and the scan outputs, which only the
 # stitched netlist drives, are taken off both sides. The chain's lockup latches have no partner in the reference,
-# so they are taken out of the netlist's copy. The placed netlist is the default; the routed one is
-# $(1)_EQ_NETLIST=$$($(1)_STAGES)/6_final.v.
+# so they are taken out of the netlist's copy. With register clock gating the synthesis's hints take the place of
+# its stages, and the keys that the hints ask for are added to the job. The placed netlist is the default; the
+# routed one is $(1)_EQ_NETLIST=$$($(1)_STAGES)/6_final.v.
 $(1)_EQ := $$($(1)_ROOT)/eqcheck
 $(1)_SCAN_OUTPUTS ?= scan_out
 $(1)_SCAN_LATCHES ?= scan_lockup
@@ -189,12 +219,13 @@ $(1)_EQ_NETLIST ?= $$($(1)_STAGES)/3_3_place_gp.v
 $(1)-equivalence: $$($(1)_EQ_NETLIST)
 	rm -rf $$($(1)_EQ) && mkdir -p $$($(1)_EQ)/in
 	$$(PYTHON) tools/drop_ports.py $$< $$($(1)_EQ)/in/net.v $$($(1)_SCAN_OUTPUTS) --latches $$($(1)_SCAN_LATCHES)
-	cp -r $$($(1)_SYNTH)/stages $$($(1)_EQ)/in/stages
+	cp -r $$($(1)_SYNTH)/$$(if $$($(1)_GATING),hints,stages) $$($(1)_EQ)/in/stages
 	$$(SYNTHESIS) ref --top $$($(1)_TOP) $$(addprefix --lib ,$$(slow_libs)) $$(addprefix --remove-port ,$$($(1)_SCAN_OUTPUTS)) \
 	  --findings $$($(1)_EQ)/in/ref.findings -o $$($(1)_EQ)/in/ref.v $$($(1)_FILES) 2> $$($(1)_EQ)/ref.log
 	$$(PYTHON) -c 'import sys; libs = ", ".join("\x27%s\x27" % l for l in sys.argv[3:]); \
 	  print(open(sys.argv[1]).read().replace("@TOP@", sys.argv[2]).replace("@LIBS@", libs), end="")' \
 	  tools/eqcheck.yaml $$($(1)_TOP) $$(slow_libs) > $$($(1)_EQ)/job.yaml
+	sed -n 's/^# the job needs //p' $$($(1)_EQ)/in/stages/hints.lec >> $$($(1)_EQ)/job.yaml
 	cd $$$$(realpath $$($(1)_EQ)) && $$(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$$$?; tail -5 eqcheck.log; exit $$$$status
 

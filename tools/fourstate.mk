@@ -12,6 +12,10 @@ fourstate_models_svr_lane := tb/models/ICGx2_ASAP7_75t_L.sv
 fourstate_models_svr := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/INVx2_ASAP7_75t_L.sv \
   tb/models/AO22x2_ASAP7_75t_L.sv tb/models/fakeregfile_64x64.sv
 
+# Bound to every clock gate of the RTL and of the netlists: each gate's enable and test enable must be known at
+# every rising edge of its clock once the resets have ended.
+fourstate_gate_check := tests/fourstate/clock_gate_check.sv
+
 # fourstate_sim: $(1) run name, $(2) top module.
 # Runs the sources of $(1).f and writes $(1).log and $(1).status (exit status of the run) under FOURSTATE_DIR.
 define fourstate_sim
@@ -27,8 +31,8 @@ endef
 # fourstate_run: $(1) level, $(2) run name, $(3) top module, $(4) extra sources. The level's RTL.
 define fourstate_run
 	mkdir -p $(FOURSTATE_DIR)
-	printf '%s\n' $(call design_files,$(1)) $(fourstate_models_$(1)) tests/fourstate/$(1)_fourstate_tb.sv $(4) \
-	  > $(FOURSTATE_DIR)/$(2).f
+	printf '%s\n' $(call design_files,$(1)) $(fourstate_models_$(1)) $(fourstate_gate_check) \
+	  tests/fourstate/$(1)_fourstate_tb.sv $(4) > $(FOURSTATE_DIR)/$(2).f
 	$(call fourstate_sim,$(2),$(3))
 endef
 
@@ -48,9 +52,9 @@ define fourstate_fail
 	grep -q '$(1): $(3) unknown in [0-9]* samples after reset' $(FOURSTATE_DIR)/$(2).log
 endef
 
-.PHONY: fourstate fourstate-lane fourstate-top fourstate-selftest
+.PHONY: fourstate fourstate-lane fourstate-top fourstate-selftest fourstate-gate-selftest
 
-fourstate: fourstate-lane fourstate-top fourstate-selftest
+fourstate: fourstate-lane fourstate-top fourstate-selftest fourstate-gate-selftest
 
 fourstate-lane:
 	$(call fourstate_run,svr_lane,svr_lane,svr_lane_fourstate_tb)
@@ -67,6 +71,26 @@ fourstate-selftest:
 	$(call fourstate_run,svr,svr_bad,svr_fourstate_bad_tb,tests/cases/fourstate_bad/svr_fourstate_bad_tb.sv)
 	$(call fourstate_fail,svr,svr_bad,s_axi_awready)
 	@echo "four-state self-test: both bad cases fail as they should"
+
+# A copy of the lane's RTL in which the clk_core gate's enable is ANDed with a register that nothing resets, made by
+# the sed script of tests/cases/fourstate_gate_unknown/. The registers behind the gate still load on its 0-to-unknown
+# edges, so only the enable check can catch it: the run must fail with exit status 1 and name that gate.
+FOURSTATE_GATE_CASE = $(FOURSTATE_DIR)/gate_unknown
+fourstate-gate-selftest:
+	mkdir -p $(FOURSTATE_GATE_CASE)
+	sed -f tests/cases/fourstate_gate_unknown/lane_clocks_stale_enable.sed rtl/lane_clocks.sv \
+	  > $(FOURSTATE_GATE_CASE)/lane_clocks.sv
+	test "$$(grep -c 'stale_enable' $(FOURSTATE_GATE_CASE)/lane_clocks.sv)" = 3
+	printf '%s\n' $(patsubst rtl/lane_clocks.sv,$(FOURSTATE_GATE_CASE)/lane_clocks.sv,$(call design_files,svr_lane)) \
+	  $(fourstate_models_svr_lane) $(fourstate_gate_check) tests/fourstate/svr_lane_fourstate_tb.sv \
+	  > $(FOURSTATE_DIR)/svr_lane_gate_unknown.f
+	$(call fourstate_sim,svr_lane_gate_unknown,svr_lane_fourstate_tb)
+	grep -E '^svr_lane: |^clock gate |^ERROR|^run time' $(FOURSTATE_DIR)/svr_lane_gate_unknown.log || true
+	test "$$(cat $(FOURSTATE_DIR)/svr_lane_gate_unknown.status)" = 1
+	grep -q '^four-state check of svr_lane: FAIL' $(FOURSTATE_DIR)/svr_lane_gate_unknown.log
+	grep -q 'svr_lane: 1 of [0-9]* clock gates had an unknown enable' $(FOURSTATE_DIR)/svr_lane_gate_unknown.log
+	grep -q '^clock gate .*u_core_gate.u_icg.u_enable_check: enable x' $(FOURSTATE_DIR)/svr_lane_gate_unknown.log
+	@echo "four-state gate self-test: the unknown gate enable fails as it should"
 
 # NETLIST RUNS
 # The harnesses on the routed netlists, with cell models written from the Liberty views as for the scan shift
@@ -87,7 +111,7 @@ fourstate_netlist_harness_svr = svr_netlist_fourstate_tb
 define fourstate_netlist_run
 	mkdir -p $(FOURSTATE_DIR)
 	$(PYTHON) tests/scan/liberty_models.py --lib $(slow_libs) --netlist $(3) --out $(FOURSTATE_DIR)/$(2)_cells.v
-	printf '%s\n' $(FOURSTATE_DIR)/$(2)_cells.v $(3) $(fourstate_netlist_models_$(1)) \
+	printf '%s\n' $(FOURSTATE_DIR)/$(2)_cells.v $(3) $(fourstate_netlist_models_$(1)) $(fourstate_gate_check) \
 	  tests/fourstate/$(fourstate_netlist_harness_$(1)).sv > $(FOURSTATE_DIR)/$(2).f
 	$(call fourstate_sim,$(2),$(fourstate_netlist_harness_$(1)))
 endef

@@ -27,6 +27,18 @@ if {[setting SYNTH_BY_MODULE 0]} {
   set_keep_hierarchy -all
 }
 
+# CLOCK GATING
+# The enable groups of the named instances get a clock gate in place of their multiplexers, and only groups of at
+# least the minimum size (tools/flow.mk gives the cell, the size and the reason for both). The gate is freed here
+# because every other ICG stays barred. The hints of a gated netlist tell the equivalence check which registers
+# sit behind which gate.
+set gated_instances [setting SYNTH_CLOCK_GATING_SCOPE]
+if {$gated_instances ne ""} {
+  set gate_cell [setting SYNTH_CLOCK_GATE_CELL]
+  unset_dont_use $gate_cell
+  set_clock_gating -cells $gate_cell -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS] {*}$gated_instances
+}
+
 # SOURCES
 set files {}
 set channel [open [setting SYNTH_FILELIST] r]
@@ -50,6 +62,9 @@ if {[setting SYNTH_STAGES] ne ""} {
   lappend build_options -stages [setting SYNTH_STAGES]
 }
 synthesize -effort [setting SYNTH_EFFORT 2] {*}$build_options
+if {$gated_instances ne "" && [setting SYNTH_HINTS] ne ""} {
+  write_hints [setting SYNTH_HINTS]
+}
 
 # REPORTS
 report_results
