@@ -27,3 +27,5 @@ foreach inst [$block getInsts] {
 set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^DFF}]]
 puts "scan swap: $swapped flops swapped, $plain plain flops left"
 if {$plain} { error "scan swap left $plain plain flops" }
+
+source [file join [file dirname [info script]] clock_gate_scan.tcl]

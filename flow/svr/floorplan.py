@@ -67,7 +67,21 @@ def logic_area(netlist_path, sizes):
     return area
 
 
-def plan(lane_width, lane_height, cell_area):
+def reference_die(path):
+    """The die of a footprint reference (checks/footprint.py): its 'units' and 'diearea 0,0 X,Y' lines."""
+    units = die = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["units"] and len(words) == 2:
+            units = int(words[1])
+        elif words[:1] == ["diearea"] and len(words) == 3 and words[1] == "0,0":
+            die = tuple(int(value) for value in words[2].split(","))
+    if not units or not die:
+        raise SystemExit(f"{path}: no units or diearea line")
+    return die[0] / units, die[1] / units
+
+
+def plan(lane_width, lane_height, cell_area, hub_width=None):
     sram_width, sram_height = SRAM_SIZE
     sram_keepout = 8 * (sram_width + 2 * SRAM_HALO) * (sram_height + SRAM_HALO)
 
@@ -78,10 +92,15 @@ def plan(lane_width, lane_height, cell_area):
     def free_area(width):
         return width * (lane_height + 2 * CHANNEL) + CHANNEL * lane_height - sram_keepout
 
-    hub_width = lane_width
     needed = cell_area / HUB_UTILIZATION
-    if needed > free_area(hub_width):
-        hub_width = snap_up((needed + sram_keepout - CHANNEL * lane_height) / (lane_height + 2 * CHANNEL), GRID_X)
+    if hub_width is None:
+        hub_width = lane_width
+        if needed > free_area(hub_width):
+            hub_width = snap_up((needed + sram_keepout - CHANNEL * lane_height) / (lane_height + 2 * CHANNEL),
+                                GRID_X)
+    elif needed > free_area(hub_width):
+        raise SystemExit(f"hub logic {cell_area:.0f} um2 does not fit a hub {hub_width:.3f} um wide "
+                         f"at {100 * HUB_UTILIZATION:.0f}%")
     widening = hub_width - lane_width
 
     # LANE SLOTS
@@ -179,6 +198,7 @@ def main():
     parser.add_argument("--netlist", help="synthesized top netlist, for the hub's logic area")
     parser.add_argument("--lef", nargs="+", default=[], help="cell and macro LEFs; the lane's gives the slot size")
     parser.add_argument("--lane-def", help="placed lane DEF, whose DIEAREA wins over the lane LEF")
+    parser.add_argument("--outline", help="footprint reference whose die this floorplan must keep")
     parser.add_argument("--out", required=True, type=Path, help="make include; the Tcl slots go beside it")
     args = parser.parse_args()
 
@@ -195,6 +215,20 @@ def main():
     cell_area = logic_area(args.netlist, sizes) if args.netlist else 0.0
 
     floorplan = plan(lane_width, lane_height, cell_area)
+    if args.outline:
+        # The hub takes the width, on the slot grid, that gives the reference's die, so that every slot, the
+        # hub and the outline stay where the reference release had them.
+        want = reference_die(args.outline)
+        hub_width = snap_up(lane_width, GRID_X)
+        while True:
+            trial = plan(lane_width, lane_height, 0.0, hub_width)
+            if abs(trial["die"][2] - want[0]) < 0.0005 and abs(trial["die"][3] - want[1]) < 0.0005:
+                break
+            if trial["die"][2] > want[0] + 0.0005:
+                raise SystemExit(f"no hub width gives the die {want[0]} x {want[1]} um of {args.outline}")
+            hub_width = snap_up(hub_width + GRID_X, GRID_X)
+        floorplan = plan(lane_width, lane_height, cell_area, hub_width)
+        source += f", outline of {args.outline}"
     write_outputs(floorplan, args.out, source)
     die = floorplan["die"]
     print(f"floorplan: lane {lane_width:.2f} x {lane_height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um "

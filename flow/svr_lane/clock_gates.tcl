@@ -1,12 +1,14 @@
 # CLOCK GATES
 # The clk_core and clk_half gates stand side by side just inside the north edge, below the clk_core pin, so both
-# branches start at one point. Detailed placement legalizes them there.
+# branches start at one point. Detailed placement legalizes them there. They are found by their RTL names; the
+# register clock gates that synthesis adds are left to placement.
 set block [ord::get_db_block]
 set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+foreach name {u_clocks.u_core_gate.u_icg u_clocks.u_half_gate.u_icg} {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} { error "no clock gate $name in the lane" }
+  lappend gates $gate
 }
-if {[llength $gates] != 2} { error "the lane has [llength $gates] clock gates, not two" }
 
 set pin [[[$block findBTerm clk_core] getBPins] getBBox]
 set core [$block getCoreArea]

@@ -268,6 +268,7 @@ module svr_fourstate_tb #(
     repeat (SETTLE_CYCLES) @(posedge clk_core);
     judge_from = cycle + 1;
     judging = 1'b1;
+    clock_gate_check_pkg::armed = 1'b1;
     repeat (20) @(posedge clk_core);
     axi_write(16'h0004, 32'h0000_00FF);
     axi_read(16'h0000);
@@ -317,6 +318,17 @@ module svr_fourstate_tb #(
     if (rdata_unknown_samples != 0) begin
       $error("svr: s_axi_rdata unknown while s_axi_rvalid is high");
       failures++;
+    end
+    if (clock_gate_check_pkg::gates == 0) begin
+      $error("svr: no clock gate carries an enable check");
+      failures++;
+    end else if (clock_gate_check_pkg::unknown_gates != 0) begin
+      $error("svr: %0d of %0d clock gates had an unknown enable at %0d rising clock edges after reset",
+             clock_gate_check_pkg::unknown_gates, clock_gate_check_pkg::gates, clock_gate_check_pkg::unknown_edges);
+      failures++;
+    end else begin
+      $display("svr: enables of %0d clock gates known at every rising clock edge after reset",
+               clock_gate_check_pkg::gates);
     end
     if (failures == 0) begin
       $display("four-state check of svr: PASS");

@@ -224,6 +224,7 @@ module svr_lane_fourstate_tb #(
     repeat (SETTLE_CYCLES) @(posedge clk_core);
     judge_from = cycle + 1;
     judging = 1'b1;
+    clock_gate_check_pkg::armed = 1'b1;
     repeat (10) @(posedge clk_core);
     lreg_read(4'd0);
     snapshot();
@@ -271,6 +272,17 @@ module svr_lane_fourstate_tb #(
     if (data_unknown_valid_samples != 0) begin
       $error("svr_lane: dec_data unknown while dec_valid is high");
       failures++;
+    end
+    if (clock_gate_check_pkg::gates == 0) begin
+      $error("svr_lane: no clock gate carries an enable check");
+      failures++;
+    end else if (clock_gate_check_pkg::unknown_gates != 0) begin
+      $error("svr_lane: %0d of %0d clock gates had an unknown enable at %0d rising clock edges after reset",
+             clock_gate_check_pkg::unknown_gates, clock_gate_check_pkg::gates, clock_gate_check_pkg::unknown_edges);
+      failures++;
+    end else begin
+      $display("svr_lane: enables of %0d clock gates known at every rising clock edge after reset",
+               clock_gate_check_pkg::gates);
     end
     if (failures == 0) begin
       $display("four-state check of svr_lane: PASS");
