@@ -82,7 +82,7 @@ lane-taps-%:
 # and the project's checks on bad inputs.
 .PHONY: ci ci-model ci-bench ci-lane ci-early
 ci: ci-model fourstate targets-lms-loop targets-selftest hold-report-selftest views-check-selftest \
-  handoff-compare-selftest spare-table-selftest footprint-selftest \
+  handoff-compare-selftest spare-table-selftest spare-flops-selftest footprint-selftest \
   power-breakdown-selftest bank-clock-edges bank-clock-edges-selftest ci-bench ci-lane ci-early
 
 ci-model:

@@ -36,6 +36,9 @@ TOP = {
 SPARE_KINDS = {"tie": "TIELOx1_ASAP7_75t_L", "inv": "INVx2_ASAP7_75t_L", "buf": "BUFx4_ASAP7_75t_L",
                "nand2": "NAND2x1_ASAP7_75t_L", "nor2": "NOR2x1_ASAP7_75t_L", "aoi22": "AOI22x1_ASAP7_75t_L",
                "oai22": "OAI22x1_ASAP7_75t_L", "xor2": "XOR2x1_ASAP7_75t_L", "mux2": "AO22x1_ASAP7_75t_L"}
+# A level whose settings give SPARE_CLOCKS has a flop for each domain in each cluster, whose clock pin the spare
+# flop check follows (checks/spare_flops.py).
+SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
 SPARE_NAME = re.compile(r"^spare_(\d{3})_(\w+)$")
 SPARE_TIE_NET = "spare_{:03d}_low"
 SPARE_SHARE_PCT = (0.9, 1.5)
@@ -340,10 +343,12 @@ def spare_region(box, macros):
 
 
 def check_spares(design, sizes, pins, settings, level, stage, report):
+    words = settings.get("SPARE_CLOCKS", "").split()
+    kinds = dict(SPARE_KINDS, **{f"flop_{domain}": SPARE_FLOP for domain in words[::2]})
     spares, strays = {}, []
     for name, (master, location) in design.components.items():
         match = SPARE_NAME.match(name)
-        if match and match.group(2) in SPARE_KINDS:
+        if match and match.group(2) in kinds:
             spares.setdefault(int(match.group(1)), {})[match.group(2)] = name
         elif name.startswith("spare_"):
             strays.append(name)
@@ -365,10 +370,14 @@ def check_spares(design, sizes, pins, settings, level, stage, report):
         focus = [(pattern, int(count)) for pattern, count in zip(words[::2], words[1::2])]
         if len(words) % 2:
             raise ValueError(settings["SPARE_FOCUS"])
+        cover = settings.get("SPARE_COVER", "").split()
     except (KeyError, ValueError) as error:
         report.item("FAIL", "spare_count", f"the flow settings give no SPARE_GRID and SPARE_FOCUS ({error})")
         return
     wanted = columns * rows + sum(count for _, count in focus)
+    # Clusters that cover the registers of SPARE_COVER follow the placement, so their count is not set.
+    if cover:
+        wanted = max(wanted, len(spares))
     logic = [name for name, (master, location) in design.components.items() if location and name not in macros
              and not PHYSICAL.match(master) and name not in cells and name not in strays]
     share = 100 * len(cells) / len(logic) if logic else 0.0
@@ -377,8 +386,8 @@ def check_spares(design, sizes, pins, settings, level, stage, report):
     good = len(spares) == wanted and sorted(spares) == list(range(wanted)) and low <= share <= high
     report.item("PASS" if good else "FAIL", "spare_count",
                 f"{len(spares)} clusters, {len(cells)} cells, {area:.1f} um2; the settings ask {columns} x {rows} "
-                f"+ {' + '.join(str(count) for _, count in focus)} = {wanted} clusters of {len(SPARE_KINDS)} "
-                f"({wanted * len(SPARE_KINDS)} cells); {share:.2f}% of {len(logic)} other placed logic cells, "
+                f"+ {' + '.join(str(count) for _, count in focus) or '0'}{' + cover' if cover else ''} = {wanted} "
+                f"clusters of {len(kinds)} ({wanted * len(kinds)} cells); {share:.2f}% of {len(logic)} other placed logic cells, "
                 f"{low}% to {high}%" + ("" if sorted(spares) == list(range(len(spares))) else
                                         f"; numbers {', '.join(f'{n:03d}' for n in sorted(spares)[:8])} ..."))
     if not spares:
@@ -389,14 +398,14 @@ def check_spares(design, sizes, pins, settings, level, stage, report):
     # CLUSTERS COMPLETE
     wrong, faulty = [], set()
     for number in range(max(wanted, max(spares) + 1)):
-        lacking = sorted(set(SPARE_KINDS) - set(spares.get(number, {})))
+        lacking = sorted(set(kinds) - set(spares.get(number, {})))
         if lacking:
             wrong.append(f"spare_{number:03d} lacks {', '.join(lacking)}")
             faulty.add(number)
     for number, cluster in sorted(spares.items()):
         for kind, name in sorted(cluster.items()):
-            if design.components[name][0] != SPARE_KINDS[kind]:
-                wrong.append(f"{name} is {design.components[name][0]}, wants {SPARE_KINDS[kind]}")
+            if design.components[name][0] != kinds[kind]:
+                wrong.append(f"{name} is {design.components[name][0]}, wants {kinds[kind]}")
                 faulty.add(number)
     wrong += [f"{name} is no spare kind" for name in sorted(strays)]
     widest = 0.0
@@ -416,8 +425,8 @@ def check_spares(design, sizes, pins, settings, level, stage, report):
                 + (f"; {len(wrong)} faults: {'; '.join(wrong[:5])}" if wrong else ""))
 
     # TIES AND OPEN OUTPUTS
-    # Every input of a spare, a clock pin among them, hangs on its cluster's tie net, which the tie cell drives
-    # and which reaches nothing else. Outputs reach no pin.
+    # Every input of a spare gate, and every data input of a spare flop, hangs on its cluster's tie net, which the
+    # tie cell drives and which reaches nothing else. Outputs reach no pin.
     pin_net = {}
     for net, connections in design.nets.items():
         for connection in connections:
@@ -432,7 +441,7 @@ def check_spares(design, sizes, pins, settings, level, stage, report):
                 faults.append(f"no LEF pins for {master}")
                 continue
             for pin, (direction, use) in sorted(pins[master].items()):
-                if use in ("POWER", "GROUND"):
+                if use in ("POWER", "GROUND") or (kind.startswith("flop_") and use == "CLOCK"):
                     continue
                 net = pin_net.get((name, pin))
                 if direction == "INPUT":
@@ -496,9 +505,12 @@ def check_spares(design, sizes, pins, settings, level, stage, report):
         # PLACE
         # Every spare within its region, within half a micron for the top's snapped slots, and none over a
         # macro; in the top that keeps them out of the channels, off the lanes and out of the tap-bank row.
+        # Clusters that cover registers (SPARE_COVER) stand among them and need only keep off the macros.
         slack = 0.0 if level == "lane" else 0.5
+        first_cover = columns * rows + sum(count for _, count in focus) if cover else None
         outside = [name for name, box in sorted(boxes.items()) if box[0] < x0 - slack or box[1] < y0 - slack
-                   or box[2] > x1 + slack or box[3] > y1 + slack]
+                   or box[2] > x1 + slack or box[3] > y1 + slack
+                   if first_cover is None or int(SPARE_NAME.match(name).group(1)) < first_cover]
         covered = [name for name, box in sorted(boxes.items()) if any(
             box[0] < mx1 and box[2] > mx0 and box[1] < my1 and box[3] > my0 for mx0, my0, mx1, my1 in macro_boxes)]
         unplaced = sum(1 for name in cells if not design.components[name][1])

@@ -8,6 +8,8 @@ from floorplan_check import SPARE_KINDS, SPARE_NAME, SPARE_TIE_NET, Def, read_le
 from figures import simple_table
 
 COLUMNS = ["cluster", "cell", "master", "function", "joins", "distance_um"]
+# Each cluster's flops, one on each clock domain's free-running branch
+SPARE_FLOPS = {"flop_core": "SDFHx1_ASAP7_75t_L", "flop_half": "SDFHx1_ASAP7_75t_L"}
 
 
 def read_spares(path):
@@ -29,8 +31,9 @@ def read_spares(path):
 
 
 def input_pins(pins, master):
+    """Data inputs: a spare flop's clock pin is on its clock from the start."""
     return sorted(pin for pin, (direction, use) in pins.get(master, {}).items()
-                  if direction == "INPUT" and use not in ("POWER", "GROUND"))
+                  if direction == "INPUT" and use not in ("POWER", "GROUND", "CLOCK"))
 
 
 def main():
@@ -58,7 +61,7 @@ def main():
             pin_net[connection] = net
 
     # SPARES IN THE LAYOUT
-    # A spare is left while every input is on its cluster's tie net.
+    # A spare is left while every data input is on its cluster's tie net.
     spares = {}
     problems = []
     for name, (master, _) in sorted(design.components.items()):
@@ -98,12 +101,13 @@ def main():
             problems.append(f"{name} is in use in the layout but not in {args.spares}")
 
     # SPARES LEFT BY KIND
-    kinds = [kind for kind in SPARE_KINDS if kind != "tie"]
+    kinds = [kind for kind in SPARE_KINDS if kind != "tie"] + list(SPARE_FLOPS)
+    masters = {**SPARE_KINDS, **SPARE_FLOPS}
     counts = []
     for kind in kinds:
         placed = [spare for spare in spares.values() if spare["kind"] == kind]
         left = sum(spare["left"] for spare in placed)
-        counts.append([kind, f"``{SPARE_KINDS[kind]}``", len(placed), len(placed) - left, left])
+        counts.append([kind, f"``{masters[kind]}``", len(placed), len(placed) - left, left])
     counts.append(["all", "", sum(row[2] for row in counts), sum(row[3] for row in counts),
                    sum(row[4] for row in counts)])
 
@@ -115,7 +119,7 @@ def main():
     else:
         used_text = [f"The ECO's list names no spare gate of {args.level}."]
     text = "\n".join([title, "=" * len(title), ""] + used_text + [
-        "", "A spare is left while every input is on its cluster's tie net.", "",
+        "", "A spare is left while every data input is on its cluster's tie net.", "",
         simple_table(["Kind", "Master", "Placed", "Used", "Left"], counts),
     ])
     if problems:

@@ -50,12 +50,20 @@ export POST_DETAIL_PLACE_TCL = $(abspath $(TOP_DIR)/repair_placed.tcl)
 export TNS_END_PERCENT = 100
 
 # SPARE CELLS
-# 76 clusters of nine cells, 1% of the top's own placed cells, all in the hub below the tap banks: an even 12 x 4
-# grid, and 14 more each beside the register file and the tap control.
+# An even 8 x 4 grid of clusters in the hub below the tap banks, four beside the register file and eight beside
+# the tap control, and clusters among the register file, tap control and gather until each of their registers is
+# within 14 um (x plus y) of one at global placement, also between the tap banks and in the channels. A register
+# is counted inside the logic's region, where the flow moves it. The 6 um left of the 20 um at which every such
+# register must have a spare flop of each domain is for legalization and the registers' later moves. The clk_core
+# flops hang on the root mux's output and the clk_half flops on the clk_half gate's, never on a tap bank's or a
+# register group's gate.
 export SPARE_REGION = svr_hub
 export SPARE_REGION_FILE = $(SVR_FLOORPLAN_TCL)
-export SPARE_GRID = 12 4
-export SPARE_FOCUS = u_axi_regs.* 14 u_tap_ctrl.* 14
+export SPARE_GRID = 8 4
+export SPARE_FOCUS = u_axi_regs.* 4 u_tap_ctrl.* 8
+export SPARE_COVER = 14 u_axi_regs.* u_tap_ctrl.* u_gather*
+export SPARE_COVER_REGION = svr_logic_region
+export SPARE_CLOCKS = core u_clock_ctrl.u_root_mux.u_select/Y half u_clock_ctrl.u_half_gate.u_icg/GCLK
 
 # CLOCK TREE
 # A BUFx12f root, with BUFx4f and BUFx6f allowed below it, as in the lane; release 1.2 had BUFx12f everywhere

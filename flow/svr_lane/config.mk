@@ -41,11 +41,14 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/after_detail_place.tcl
 export TNS_END_PERCENT = 100
 
 # SPARE CELLS
-# 27 clusters of nine cells, 1% of the placed cells: an even 5 x 3 grid over the core, and six more each beside
-# the register file and the LMS registers.
+# 27 clusters of eleven cells, 1.3% of the other placed cells: an even 5 x 3 grid over the core, and six more each
+# beside the register file and the LMS registers. Each cluster's clk_core and clk_half flops hang on the outputs of
+# the lane's two clock gates, the branches that every lane register is on, so that a spare stops with its lane;
+# register gates that synthesis adds below them are never a spare's clock.
 export SPARE_REGION = core
 export SPARE_GRID = 5 3
 export SPARE_FOCUS = u_regs.* 6 u_lms.* 6
+export SPARE_CLOCKS = core u_clocks.u_core_gate.u_icg/GCLK half u_clocks.u_half_gate.u_icg/GCLK
 
 # CLOCK TREE
 # On M4 to M6, within the lane's budgets of 240 ps insertion and 60 ps skew across both branches. The root is a
