@@ -68,6 +68,14 @@ export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SKIP_VT_SWAP = 1
 
+# POWER RECOVERY
+# After global routing, cells with slack move from SLVT to LVT, which draws less internal power at TT. Moves keep
+# 30 ps of setup at the slow corner on the global routes, because a clk_half path routed 1.7 ps worse than its
+# estimate, and leave every hold slack under 15 ps as it was.
+export RECOVER_FLAVOURS = SL L
+export RECOVER_SETUP_MARGIN = 30
+export RECOVER_HOLD_FLOOR = 15
+
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/after_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/before_detail_route.tcl
