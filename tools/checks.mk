@@ -113,3 +113,55 @@ endef
 
 $(eval $(call hold_session,svr_lane))
 $(eval $(call hold_session,svr))
+
+# PARASITICS AGAINST SIGN-OFF'S EXTRACTION
+# One router session for each side at SS in the functional mode, the flow's first. Sign-off's session also times
+# the flow's worst endpoints, and the flow's worst path to each of them pin by pin. The flow's session runs again,
+# with sign-off's worst endpoints, only where its first file lacks one of them. The views are checked here, not
+# made: a build folder set on the command line may belong to a release whose views are older than these sources.
+extraction_views = for file in $(extraction_lefs_$(1)) $(extraction_macro_libs_$(1)); do \
+  test -f $$file || { echo "FAIL $(1): $$file missing"; exit 1; }; done
+
+# extraction_command: $(1) level, $(2) side, $(3) file of endpoints to time as well, or empty, $(4) results.
+extraction_command = TIMING_LEVEL=$(1) TIMING_MODE=func TIMING_CORNER=SS TIMING_TOP=$(1) \
+  TIMING_LEFS="$(extraction_lefs_$(1))" TIMING_LIBS="$(call targets_corner_libs,SS) $(extraction_macro_libs_$(1))" \
+  TIMING_NETLISTS=$(EXTRACTION_STAGES_$(1))/6_final.v TIMING_SPEF=$(call extraction_spef_$(2),$(1)) TIMING_BLOCK= \
+  TIMING_SDC=constraints/$(1)_func.sdc COMPARE_SIDE=$(2) COMPARE_COUNT=$(EXTRACTION_PATHS) \
+  COMPARE_DEPTH=$(EXTRACTION_DEPTH) COMPARE_ENDPOINTS=$(3) COMPARE_RESULTS=$(4) \
+  $(TIMER) -exit -threads $(THREADS) checks/extraction_compare.tcl > $(basename $(4)).log 2>&1 \
+  || { tail -20 $(basename $(4)).log; exit 1; }; test -s $(4)
+
+# The worst endpoints of a results file, also with each path's data pins and edges, and whether a list of
+# endpoints is all in another
+extraction_worst = awk -F'\t' '$$1 == "path" && $$2 <= $(EXTRACTION_PATHS) && $$14 == "worst" { print $$3 }' $(1)
+extraction_worst_paths = awk -F'\t' '$$1 == "path" { keep = $$2 <= $(EXTRACTION_PATHS) && $$14 == "worst"; \
+  if (keep) { order[++count] = $$2; line[$$2] = $$3 } } $$1 == "stage" && keep && $$3 == "data" { \
+  line[$$2] = line[$$2] "\t" $$4 "\t" $$6 } END { for (at = 1; at <= count; at++) print line[order[at]] }' $(1)
+extraction_has_all = awk -F'\t' 'NR == FNR { listed[$$1] = 1; count++; next } \
+  $$1 == "path" && ($$3 in listed) { delete listed[$$3]; count-- } END { exit count > 0 }' $(1) $(2)
+
+define extraction_sessions
+.PRECIOUS: $$(EXTRACTION_DIR)/$(1)/paths_flow_first.tsv $$(EXTRACTION_DIR)/$(1)/paths_signoff.tsv \
+  $$(EXTRACTION_DIR)/$(1)/paths_flow.tsv
+
+extraction_inputs_$(1) = $$(EXTRACTION_STAGES_$(1))/6_final.v checks/extraction_compare.tcl checks/load_design.tcl \
+  constraints/$(1)_func.sdc
+
+$$(EXTRACTION_DIR)/$(1)/paths_flow_first.tsv: $$(extraction_inputs_$(1)) $$(call extraction_spef_flow,$(1))
+	mkdir -p $$(@D)
+	$$(call extraction_views,$(1))
+	$$(call extraction_command,$(1),flow,,$$@)
+
+$$(EXTRACTION_DIR)/$(1)/paths_signoff.tsv: $$(EXTRACTION_DIR)/$(1)/paths_flow_first.tsv $$(extraction_inputs_$(1)) \
+  $$(call extraction_spef_signoff,$(1))
+	$$(call extraction_worst_paths,$$<) > $$(@D)/endpoints_flow.txt
+	$$(call extraction_command,$(1),signoff,$$(@D)/endpoints_flow.txt,$$@)
+
+$$(EXTRACTION_DIR)/$(1)/paths_flow.tsv: $$(EXTRACTION_DIR)/$(1)/paths_flow_first.tsv $$(EXTRACTION_DIR)/$(1)/paths_signoff.tsv
+	$$(call extraction_worst,$$(word 2,$$^)) > $$(@D)/endpoints_signoff.txt
+	if $$(call extraction_has_all,$$(@D)/endpoints_signoff.txt,$$<); then cp $$< $$@; else \
+	  $$(call extraction_command,$(1),flow,$$(@D)/endpoints_signoff.txt,$$@); fi
+endef
+
+$(eval $(call extraction_sessions,svr_lane))
+$(eval $(call extraction_sessions,svr))
