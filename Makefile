@@ -25,7 +25,8 @@ lane-signoff: svr_lane-signoff
 
 # SIGN-OFF
 # Each level of the current release from the RTL to its GDS, the sign-off command, and the project's own checks on
-# the routed netlists, then the hand-off views, their timing and the timing models against flat timing. Every
+# the routed netlists, then the hand-off views, their timing, the timing models against flat timing and the flow's
+# parasitics against the sign-off's extraction on each level's worst setup paths. Every
 # step runs even when an earlier one fails, so that one run shows every miss; the target fails at the end if any
 # step did. The release runs follow as make release-runs, once the figures are recorded.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
@@ -36,7 +37,8 @@ signoff_steps = status=0; for step in $(1); do \
 	done; exit $$status
 
 signoff:
-	@$(call signoff_steps,lane-signoff lane-routed-checks top-signoff top-routed-checks views handoff-timing models-flat)
+	@$(call signoff_steps,lane-signoff lane-routed-checks top-signoff top-routed-checks views handoff-timing models-flat \
+	  extraction-compare)
 
 # The release bars on the same layouts, each level in a folder of its own; the sign-off command compares each run
 # with the record that the commit holds.
@@ -83,7 +85,8 @@ lane-taps-%:
 .PHONY: ci ci-model ci-bench ci-lane ci-early
 ci: ci-model fourstate targets-lms-loop targets-selftest hold-report-selftest views-check-selftest \
   handoff-compare-selftest spare-table-selftest spare-flops-selftest footprint-selftest \
-  power-breakdown-selftest bank-clock-edges bank-clock-edges-selftest ci-bench ci-lane ci-early
+  power-breakdown-selftest bank-clock-edges bank-clock-edges-selftest extraction-compare-selftest ci-bench ci-lane \
+  ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests

@@ -139,3 +139,63 @@ hold-report-selftest:
 	grep -q '^FAIL svr:func_TT: group half_to_core: worst path ends at the tap-bank pin' $(HOLD_REPORT_DIR)/selftest/judge.txt
 	! grep -q '^FAIL svr:func_FF' $(HOLD_REPORT_DIR)/selftest/judge.txt
 	test ! -e $(HOLD_REPORT_DIR)/selftest/hold_report.rst
+
+# PARASITICS AGAINST SIGN-OFF'S EXTRACTION
+# The worst setup paths of a level at SS in the functional mode, timed once with the flow's parasitics and once
+# with the sign-off run's own extraction of the same layout, then joined by endpoint. Only the parasitics differ
+# between the two sessions: the top reads each lane by its SS view in both. The layout and the sign-off run of each
+# level can be set on make's command line, for example to another release's build folder.
+EXTRACTION_DIR ?= $(BUILD_DIR)/extraction_compare
+EXTRACTION_STAGES_svr_lane ?= $(svr_lane_STAGES)
+EXTRACTION_STAGES_svr ?= $(svr_STAGES)
+EXTRACTION_SIGNOFF_svr_lane ?= $(svr_lane_ROOT)/signoff
+EXTRACTION_SIGNOFF_svr ?= $(svr_ROOT)/signoff
+EXTRACTION_LANE_ABSTRACT ?= $(LANE_ABSTRACT)
+EXTRACTION_PATHS := 20
+EXTRACTION_DEPTH := 100
+EXTRACTION_LIMIT_PS := 10
+
+extraction_spef_flow = $(EXTRACTION_STAGES_$(1))/6_final.spef
+extraction_spef_signoff = $(EXTRACTION_SIGNOFF_$(1))/parasitics/SS.spef
+extraction_lefs_svr_lane = $(CELL_LEFS)
+extraction_lefs_svr = $(CELL_LEFS) $(SRAM_LEF) $(EXTRACTION_LANE_ABSTRACT)/svr_lane.lef
+extraction_macro_libs_svr_lane =
+extraction_macro_libs_svr = $(SRAM_LIB) $(EXTRACTION_LANE_ABSTRACT)/svr_lane_SS.lib
+
+extraction_compare = $(PYTHON) checks/extraction_compare.py --paths $(EXTRACTION_PATHS) --limit-ps $(EXTRACTION_LIMIT_PS)
+
+# extraction_judge: $(1) level. The comparison is kept whether it passes or not.
+define extraction_judge
+.PHONY: extraction-compare-$(1)
+extraction-compare-$(1): $$(EXTRACTION_DIR)/$(1)/paths_flow.tsv $$(EXTRACTION_DIR)/$(1)/paths_signoff.tsv
+	$$(extraction_compare) --level $(1) --flow $$< --signoff $$(word 2,$$^) \
+	  --flow-spef $$(call extraction_spef_flow,$(1)) --signoff-spef $$(call extraction_spef_signoff,$(1)) \
+	  > $$(EXTRACTION_DIR)/$(1)/compare.txt || { cat $$(EXTRACTION_DIR)/$(1)/compare.txt; exit 1; }
+	cat $$(EXTRACTION_DIR)/$(1)/compare.txt
+endef
+
+$(eval $(call extraction_judge,svr_lane))
+$(eval $(call extraction_judge,svr))
+
+.PHONY: extraction-compare extraction-compare-selftest
+extraction-compare: extraction-compare-svr_lane extraction-compare-svr
+
+# Each bad case must fail with its own line, and the good pair must pass; see the cases' README.
+extraction_bad = tests/cases/extraction_compare_bad
+
+extraction_selftest_case = ! $(extraction_compare) --level svr_lane --flow $(extraction_bad)/$(1) \
+  --signoff $(extraction_bad)/$(2) > $(EXTRACTION_DIR)/selftest/$(3).txt; \
+  cat $(EXTRACTION_DIR)/selftest/$(3).txt; grep -q '$(4)' $(EXTRACTION_DIR)/selftest/$(3).txt
+
+extraction-compare-selftest:
+	mkdir -p $(EXTRACTION_DIR)/selftest
+	$(extraction_compare) --level svr_lane --flow $(extraction_bad)/good_flow.tsv \
+	  --signoff $(extraction_bad)/good_signoff.tsv > $(EXTRACTION_DIR)/selftest/good.txt
+	grep -q '^PASS svr_lane: 20 endpoints compared, 1 differ by more than 10 ps' $(EXTRACTION_DIR)/selftest/good.txt
+	grep -q '^DIFF svr_lane u_regs.status_q\[3\]$$_DFF_P_/D: .*sign-off less flow +14.0 ps' $(EXTRACTION_DIR)/selftest/good.txt
+	$(call extraction_selftest_case,good_flow.tsv,absent.tsv,missing,^FAIL .*absent.tsv: missing)
+	$(call extraction_selftest_case,good_flow.tsv,unparsed_signoff.tsv,unparsed,^FAIL .*unparsed_signoff.tsv:[0-9]*: unparsed line)
+	$(call extraction_selftest_case,good_flow.tsv,endpoint_missing_signoff.tsv,endpoint,^FAIL svr_lane: endpoint .* missing on the signoff side)
+	$(call extraction_selftest_case,few_flow.tsv,good_signoff.tsv,few,^FAIL .*few_flow.tsv: 19 paths, fewer than 20)
+	$(call extraction_selftest_case,good_flow.tsv,truncated_signoff.tsv,truncated,^FAIL .*truncated_signoff.tsv: no end line)
+	$(call extraction_selftest_case,good_flow.tsv,sums_signoff.tsv,sums,^FAIL .*sums_signoff.tsv: path 4: data_net 4.000 but its stages sum to 3.000)
