@@ -37,7 +37,8 @@ FLOW_DONT_USE := $(KIT_DONT_USE) DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*
 # open half the time saves 0.745 N fJ against 0.196 + 0.880 + 1.112 = 2.188 fJ, so it pays from N = 3 on.
 # The lists hold the groups whose enable is low on the workload for all but a few cycles (tap access, register
 # access, fill counters). The lane's enables come from its ports, and synthesis gates none of those behind a clock
-# that the constraints define on a pin, so the lane gets no gates yet.
+# that the constraints define on a pin, so the lane's register unit has clock gates in its RTL and synthesis
+# infers none in the lane; its scope is kept so that an enable group that synthesis can gate there is found.
 CLOCK_GATING ?= 1
 CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
 CLOCK_GATE_MIN_BITS := 3
