@@ -25,7 +25,8 @@ lane-signoff: svr_lane-signoff
 
 # SIGN-OFF
 # Each level of the current release from the RTL to its GDS, the sign-off command, and the project's own checks on
-# the routed netlists, then the hand-off views, their timing, the timing models against flat timing and the flow's
+# the routed netlists, the footprint against release 1.2, the spare flops' clocks, the power breakdown with the
+# tap-bank bound, then the hand-off views, their timing, the timing models against flat timing and the flow's
 # parasitics against the sign-off's extraction on each level's worst setup paths. Every
 # step runs even when an earlier one fails, so that one run shows every miss; the target fails at the end if any
 # step did. The release runs follow as make release-runs, once the figures are recorded.
@@ -37,8 +38,8 @@ signoff_steps = status=0; for step in $(1); do \
 	done; exit $$status
 
 signoff:
-	@$(call signoff_steps,lane-signoff lane-routed-checks top-signoff top-routed-checks views handoff-timing models-flat \
-	  extraction-compare)
+	@$(call signoff_steps,lane-signoff lane-routed-checks top-signoff top-routed-checks footprint spare-flops-lane \
+	  spare-flops-top power-breakdown views handoff-timing models-flat extraction-compare)
 
 # The release bars on the same layouts, each level in a folder of its own; the sign-off command compares each run
 # with the record that the commit holds.

@@ -388,3 +388,87 @@ the requirements, working each case through the documents' own figures.
      - The interface states it with the port rows.
      - Period check of the forwarded clocks in the bench (planned)
 
+
+Release 2.0: power recovery
+---------------------------
+
+The plan of release 2.0 (power recovery, all layers, a drop-in for release 1.2) was read against the requirements
+and the kit's views by a reader who had no part in it. It traced the gating of the tap-bank clocks through tap
+control and the macro model (read data held, tap loads, snapshots, AXI reads and writes, resets of one domain in
+mid-transfer, scan shift and a stopped lane) and found them as in 1.2; the faults below were in the budgets, the
+gate's place in the tree, the spare flops and the four-state check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-37
+     - The first targets (block 78 mW, lane 5.70, top 28.8) left 3.6 mW for
+       eight tap banks. The typical view's clock energy (1.345 pJ per edge,
+       rclk at 1.0625 GHz and wclk at 531.25 MHz) is 4.29 mW of a bank's
+       5.91 mW and leakage 0.13 mW, so the last 1.5 mW would survive gating:
+       8 x 1.62 + 74.4 = 87.4 mW, over 78.
+     - high
+     - The bank's figure is taken pin by pin first. The targets are one set:
+       each bank at most 1.5 mW in the per-instance list (the IR budget's
+       figure), lane 5.70, the top's own cells 28.8, the block at most their
+       sum, 86.4 mW.
+     - Breakdown tables of release 1.2 in the power record: the 1.5 mW is
+       the limits' ``[power] macro_mw`` adder on each bank, not clock energy.
+       Goals in both sign-off configurations, and the bank bound of the
+       power breakdown check.
+   * - DR-38
+     - A gate beside the macro driving rclk or wclk directly: ICGx2 into
+       25 fF gives about 150 ps of rise slew at SS against the 60 ps
+       clock-pin limit. With 1.2's scripts the pin would hang behind the
+       gate and end about 50 ps behind its driving registers, not 60 ps
+       ahead: about 55 ps of hold at FF on 1,136 inputs.
+     - medium
+     - The gate drives the bank's buffer of 1.2 and the buffer the pin. The
+       gate's clock pin is off the tree during clock tree synthesis and is
+       joined at the arrival that keeps the pin ahead of its registers,
+       with each bank's own delay through gate, wire and buffer. The
+       clk_half tree offers no such arrival for the write gates, which take
+       a trunk of their own from the clk_half root: their pins end 0 to
+       12 ps ahead, not 60.
+     - ``flow/svr/after_cts.tcl`` reports arrival, target and slew at the 16
+       pins; hold report's SRAM-pin group; the top's hold-buffer share.
+   * - DR-39
+     - Spare flops clocked from the nearest leaf land beside the register
+       file, tap control and lane registers, whose groups are the first to be
+       gated; such a spare ticks only after a tap access, and its domain is
+       whatever is nearest.
+     - medium
+     - Each cluster has one flop on a free-running clk_core branch and one on
+       a free-running clk_half branch, named by domain, joined before clock
+       tree synthesis and kept out of register gating.
+     - ``make spare-flops-lane`` and ``spare-flops-top`` (each flop's clock
+       traced to its domain's root, and the top's 20 um reach) on the routed
+       layouts, in ``make signoff``; the sign-off's constrained, clocks and
+       equivalence checks.
+   * - DR-40
+     - The gate model passes CLK & X as a 0-to-X edge, which the simulator
+       takes as a rising edge, so a gated group whose enable is unknown after
+       reset loads D and looks known: the four-state check would pass where
+       silicon keeps a random value.
+     - low
+     - Register gating by the synthesis, RTL in enable form; the four-state
+       check asserts that every clock gate's enable is known at each rising
+       clock after reset.
+     - The gate-enable checker in ``make fourstate`` (RTL of both levels)
+       and ``fourstate-netlist`` (routed netlists); ``fourstate-gate-selftest``
+       runs a lane whose clk_core gate has an enable that nothing resets and
+       must fail.
+
+Lesser points of the same reading: the reading took the workload to make no tap-bank access, so that a gated bank would show
+about its leakage by construction, and asked for a second figure with tap loads and snapshots at a stated rate
+(the workload in fact enables each bank's read for 0.54% of the run, about 48 reads of two clk_core cycles, and
+its write three times); the bank's write
+enable is combinational from lane k's ``tap_snap_valid`` and the core-reset flops, so the write gate's enable is a
+lane-port and clk_core to clk_half path and is timed to the gate; and the lane SDC finds the clk_half gate by
+``*half*/GCLK``, so new gates are named so that the query still finds one pin.
