@@ -68,4 +68,7 @@ scan-selftest:
 	$(call scan_run,bypassed,svr_lane,svr_lane_scan_tb,--chains $(scan_lane_chains) --netlist $(scan_lane_netlist) \
 	  --bad tests/cases/scan_bad/bypassed_flop.txt)
 	$(call scan_fail,bypassed,svr_lane,a known value comes out)
-	@echo "scan shift self-test: both bad cases fail as they should"
+	$(call scan_run,spare,svr_lane,svr_lane_scan_tb,--chains $(scan_lane_chains) --netlist $(scan_lane_netlist) \
+	  --bad tests/cases/scan_bad/spare_in_chain.txt)
+	$(call scan_fail,spare,svr_lane,spare flops in a chain)
+	@echo "scan shift self-test: the three bad cases fail as they should"
