@@ -32,10 +32,16 @@ def reference(name):
     return name if SIMPLE_NAME.match(name) else "\\" + name + " "
 
 
+# The spare flops of the spare clusters are scan flops in no chain: their data, scan input and scan enable are tied
+# low, and a later fix joins one to a chain with metal alone.
+SPARE_FLOP = re.compile(r"^spare_\d{3}_flop_\w+$")
+
+
 def scan_flops(netlist):
-    """Instances of scan flops in a netlist, by name as the listing spells it."""
+    """Instances of scan flops in a netlist, by name as the listing spells it, spare flops left out."""
     text = Path(netlist).read_text()
-    return {match.group(1).lstrip("\\") for match in re.finditer(r"^\s*SDF\w+\s+(\S+)\s*\(", text, re.M)}
+    names = {match.group(1).lstrip("\\") for match in re.finditer(r"^\s*SDF\w+\s+(\S+)\s*\(", text, re.M)}
+    return {name for name in names if not SPARE_FLOP.match(name)}
 
 
 def instance_text(text, name):
@@ -78,6 +84,14 @@ def prepare(args):
                     entries[second]["instance"],
                     entries[first]["instance"],
                 )
+            elif fields[0] == "spare":
+                chain, position = (int(field) for field in fields[1:3])
+                text = Path(args.netlist).read_text()
+                names = sorted(match.group(1) for match in re.finditer(r"^\s*SDF\w+\s+(spare_\d{3}_flop_\w+)\s*\(",
+                                                                         text, re.M))
+                if not names:
+                    sys.exit(f"{args.bad}: the netlist has no spare flop")
+                chains[chain][position]["instance"] = names[0]
             elif fields[0] == "bypass":
                 netlist = str(out / "bypassed.v")
                 bypass(args.netlist, chains[int(fields[1])], int(fields[2]), netlist)
@@ -88,6 +102,9 @@ def prepare(args):
     problems = []
     listed = [entry["instance"] for entries in chains.values() for entry in entries if entry["inverting"] == "1"]
     found = scan_flops(netlist)
+    spares_listed = [name for name in listed if SPARE_FLOP.match(name)]
+    if spares_listed:
+        problems.append(f"the listing puts {len(spares_listed)} spare flops in a chain, first {spares_listed[0]}")
     if sorted(listed) != sorted(found):
         problems.append(
             f"the listing names {len(listed)} scan flops ({len(set(listed))} different), the netlist has {len(found)}"
