@@ -119,3 +119,60 @@ With the sign-off command's parasitics the worst path is the sign-off's own in e
 under each copy and judges the worst setup and hold of all paths, without groups.
 
 .. include:: hold_report.rst
+
+Parasitics against the sign-off's extraction
+--------------------------------------------
+
+On release 1.2's layout the flat check gave the top 36.8 ps of setup at SS on ``s_axi_rdata[1]`` and the sign-off
+command 56.9 ps. ``make extraction-compare`` (the last step of ``make signoff``) times the 20 worst setup paths of
+each level at SS in the functional mode twice, once with the flow's parasitics (``6_final.spef``) and once with the
+sign-off run's own extraction of the same layout (``parasitics/SS.spef``), with the same netlist, constraints and
+views, so that only the parasitics differ. Each difference over 10 ps is broken down by part and by stage.
+
+Release 1.2 (C-7's layouts). With the sign-off's extraction the ``s_axi_rdata[1]`` path has 56.6 ps, so the whole
+difference is parasitics: +21.0 ps from the data path's cell delays, -1.0 from its net delays and -0.8 from the
+input delay's reference. The flow's extraction gives the path's data nets 6.7% more wire capacitance (56.2 against
+52.7 fF) with resistance within 2%, and four weak drivers on 1 to 2.4 kohm wires take 18.5 ps of it. The lane's
+21 endpoints differed by 3.4 to 5.8 ps; 13 of the top's 32 by more than 10 ps, all in the same direction.
+
+Release 2.0 candidate (C-8). Lane: 23 endpoints, the sign-off 2.8 to 7.4 ps better than the flow, none by more than
+10 ps; every one of them ends in the FIR. Top: 22 endpoints, 4 differ by more than 10 ps, all in the channelizer's
+ten-point DFT of component 1 (ps at SS, change is the sign-off's slack less the flow's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (``u_channelizer.g_component[1].u_dft10.``)
+     - Flow
+     - Sign-off
+     - Change
+     - Path
+   * - ``real_one_i[0][15]``
+     - +34.3
+     - +46.4
+     - +12.1
+     - same; data cells -12.0 ps, nets 0.0, clocks +0.1
+   * - ``imag_two_i[0][14]``
+     - +38.5
+     - +50.0
+     - +11.5
+     - another path to the same endpoint is the sign-off's worst
+   * - ``imag_two_i[0][15]``
+     - +44.4
+     - +55.2
+     - +10.7
+     - another path to the same endpoint is the sign-off's worst
+   * - ``real_one_i[1][14]``
+     - +48.3
+     - +58.8
+     - +10.5
+     - same
+
+In each of the four the change is in the data path's cell delays; the net delays, the clocks and the reconvergence
+credit move by less than 1 ps. The cause is the capacitance of the two extractions: over the whole top the flow
+gives the wires 122.6 pF, 44.7 of it coupling, and the sign-off 113.2 pF, 64.7 of it coupling, so the flow's wires
+carry 8% more load, while the resistance agrees within 2% (22,951 against 23,313 kohm). The timer counts coupling
+as ground, so only the total moves delay, and cells with small drive on the DFT's short adder wires slow the most
+(data-net wire capacitance 19.3 to 19.9% above the sign-off's on these four paths). Every difference is on the flow's side,
+so the flow's figure is the safe one, and the flat check (which reads the flow's parasitics) gives 33.3 ps where the
+sign-off gives 46.5 ps.

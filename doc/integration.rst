@@ -854,6 +854,67 @@ run L-S4, 63.10 mW for eight lanes from T-S2), which came from earlier runs.
 The worst drop of both rails lies in the hub, at tap bank 5 (x = 212.0, y = 147.0 um). Note that the kit's typical
 view puts each tap bank at 5.91 mW on the workload, about four times the 1.5 mW that the IR budget counts.
 
+Release 2.0 candidate: power before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0, the power release, is not yet delivered; the figures below are those of its first clean-checkout run,
+C-8 (commit 018805d, lane run L-S14, top run T-S10), on the same workload, mode, corner and method as release 1.2's.
+The outline, every pin of both levels and the lane's LEF pins and size equal release 1.2's (``make footprint``), so
+the supply straps and sites above are unchanged. Each tap bank's two clocks are gated, the register file, tap
+control, gather and the lane's register unit have clock gates, the trees use smaller buffers below their roots, and
+the lane's cells with slack moved from SLVT to LVT (run record Power, rows P-1 to P-7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Release 1.2
+     - 2.0 candidate (C-8)
+     - Goal of 2.0
+     - Runs
+   * - Power of one lane
+     - 6.33 mW
+     - 6.02 mW
+     - 5.70 mW
+     - E-L2, L-S14
+   * - Each tap bank, Liberty (per-instance list)
+     - 4.41 mW
+     - 0.148 mW
+     - 1.5 mW
+     - E-T2, T-S10
+   * - Each tap bank as the sign-off total counts it (with the limits' 1.5 mW)
+     - 5.91 mW
+     - 1.65 mW
+     -
+     - E-T2, T-S10
+   * - The top's own cells, clock gates included
+     - 32.01 mW
+     - 31.06 mW
+     - 28.8 mW
+     - E-T2, T-S10
+   * - Whole block, each lane by its own run
+     - 129.99 mW
+     - 92.38 mW
+     - 86.4 mW
+     - E-T2, T-S10
+   * - Static IR drop in a lane, VDD and VSS
+     - 0.25%, 0.33%
+     - 0.25%, 0.22%
+     - 0.8%
+     - L-S11, L-S14
+   * - Static IR drop in the top, VDD and VSS, estimate
+     - 1.59%, 1.39%
+     - 0.91%, 0.85%
+     - 2.2%
+     - T-S7, T-S10
+
+The goals of the lane, the top's own cells and the block are not met and stand open in the pending list with their
+causes: the lane's and the channelizer's registers load in every cycle, so gating does not reach them, and the
+limits add 1.5 mW to each tap bank on top of its Liberty figure, so the eight banks count 13.2 mW where the goal's
+sum allows 12.0. A gated tap bank with tap traffic stays near its leakage: one tap load and one snapshot a lane
+every 10 us add about 6.5 uW a bank (an estimate from the typical view's energies, run record Power).
+
 Drop against site spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -895,6 +956,40 @@ read 2.30% on VDD (run I-4), so the margin at that spacing follows the placement
 a later layout. If the DSP feeds the straps from bumps with no grid of its own between them, each site is a bump,
 and whether the package can carry bumps of each rail that close is for the chip team to check. We list that as a
 risk.
+
+At the 2.0 candidate's power (C-8, 31.06 mW in the top's own cells instead of 32.01, and 1.65 mW a tap bank instead
+of 5.91), the same three spacings read (``make supply-spacing`` on C-8's layout, runs I-8 to I-10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site spacing along each strap (um)
+     - Sites, VDD + VSS
+     - Drop VDD
+     - Drop VSS
+     - Within 2.2%
+     - Run
+   * - 10.8, as signed off
+     - 759 + 782
+     - 0.91% (6.4 mV)
+     - 0.85% (5.9 mV)
+     - yes
+     - I-8
+   * - 21.6
+     - 396 + 408
+     - 0.99% (6.9 mV)
+     - 0.86% (6.0 mV)
+     - yes
+     - I-9
+   * - 43.2
+     - 198 + 204
+     - 1.23% (8.6 mV)
+     - 0.99% (7.0 mV)
+     - yes, 0.97% in hand
+     - I-10
+
+With the tap banks gated the 43.2 um spacing leaves 0.97% of the top's 2.2% at VDD, where release 1.1's layout
+left 0.09%; the need for sites at most 43.2 um apart stands until 2.0 is delivered.
 
 Tap sets and quadrant after reset
 ---------------------------------

@@ -352,10 +352,30 @@ A dash means the stage was not reached or the figure does not apply.
      - 0
      - 0 judged
      - 69,602 cells
+   * - L-S14
+     - svr_lane
+     - make signoff, clean checkout 018805d (C-8), release 2.0 candidate
+     - +37.5
+     - (one figure for both clocks)
+     - 0
+     - +5.8 (func), +5.1 (shift)
+     - 0
+     - 0
+     - 3,288.9
+   * - T-S10
+     - svr
+     - make signoff, clean checkout 018805d (C-8), release 2.0 candidate
+     - +46.5
+     - (one figure for both clocks)
+     - 0
+     - +14.2 (func), +14.2 (shift)
+     - 0
+     - 0 judged
+     - 69,547 cells
 
 T-5, T-8, T-9, T-11 and T-12 are in the top closure record; their figures were not kept for this table in full. The
 records also hold the hand-off timing runs (H-1, H-2), the timing-model runs M-1, M-2 and M-3, the drop runs
-against supply site spacing (I-2 to I-7), the release runs (R-L1 to R-L4, R-T1 to R-T3), the rebuild D-1 and the
+against supply site spacing (I-2 to I-10), the release runs (R-L1 to R-L4, R-T1 to R-T3), the rebuild D-1 and the
 ECO's development runs (E-L0, E-T0).
 
 Records of the runs above:
