@@ -395,6 +395,11 @@ foreach chain $chains {
       [$latch findITerm Q] connect $output
       $latch setLocation {*}[[$previous_inst getBBox] xMin] [[$previous_inst getBBox] yMin]
       $latch setPlacementStatus PLACED
+      # The latch is logic of its launching flop's region: where the top marks its hub logic, so that repair puts
+      # back what placement moved out, the latch is marked too. Unmarked, one followed a lane-bound net 55 um into
+      # the keep-out channel west of the hub (run C-8).
+      set mark [odb::dbIntProperty_find $previous_inst svr_hub_logic]
+      if {$mark ne "NULL"} { odb::dbIntProperty_create $latch svr_hub_logic [$mark getValue] }
       puts $listing "$index $position $latch_name [$lockup_master getName] $previous_branch 0"
       incr position
       incr chain_latches

@@ -103,12 +103,15 @@ foreach {pattern count} $::env(SPARE_FOCUS) {
       set sum_x [expr {$sum_x + [lindex $point 0]}]
       set sum_y [expr {$sum_y + [lindex $point 1]}]
     }
+    # The point stands 3.5 um inside the region's north and south sides: the legalizer moved the cells of a
+    # cluster held 1.5 um inside up to 2.7 um further, past the side (run C-8). The focus check wants the
+    # cluster within 5 um of its registers, which can all stand on that side.
     set x [expr {min(max($sum_x / [llength $part], $x0 + 3.0), $x1 - 3.0)}]
-    set y [expr {min(max($sum_y / [llength $part], $y0 + 1.5), $y1 - 1.5)}]
-    # Slices held at the region's edge would line up along it, so every second and third steps back six and
-    # twelve rows.
-    if {$y == $y1 - 1.5 || $y == $y0 + 1.5} {
-      set y [expr {$y + ($y == $y0 + 1.5 ? 1 : -1) * 1.62 * ($slice % 3)}]
+    set y [expr {min(max($sum_y / [llength $part], $y0 + 3.5), $y1 - 3.5)}]
+    # Slices held at the region's edge would line up along it, so every second and third steps back two and
+    # four rows.
+    if {$y == $y1 - 3.5 || $y == $y0 + 3.5} {
+      set y [expr {$y + ($y == $y0 + 3.5 ? 1 : -1) * 0.54 * ($slice % 3)}]
     }
     lappend points [list $x $y]
   }

@@ -41,6 +41,13 @@ export MIN_CLK_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven placement buffers and sizes as it places and keeps what it did: at the tree stage 12,570 of the
+# top's 14,890 rebuffers came from it, most behind full adders on paths with over 100 ps of setup at SS (power
+# record, P-7). With GPL_KEEP_OVERFLOW = 0 the placer keeps its timing weights and drops its netlist changes, and
+# repair after the tree adds what timing needs: 8,831 rebuffers in the routed top, and sign-off setup +38.2 ps
+# (run T-B1), where the unchanged placer had left +21.6 ps after the spare and lockup-latch places changed (run
+# T-A1).
+export GPL_KEEP_OVERFLOW = 0
 # Every signal pin at its place in release 1.2's layout (a drop-in), set before global placement.
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_DIR)/pin_positions.tcl
 export PIN_REFERENCE = $(abspath checks/reference/svr_footprint.txt)

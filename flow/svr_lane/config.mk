@@ -32,6 +32,10 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's own netlist changes are dropped as in the top (GPL_KEEP_OVERFLOW = 0): 889 rebuffers in the routed
+# lane against 1,472, but repair after the tree sized more logic up, and the lane's power rose by 0.05 mW (runs
+# L-H1 and L-K1). It is kept because the top's closed layout (run T-B1) was built on this lane's views.
+export GPL_KEEP_OVERFLOW = 0
 # Every signal pin at its place in release 1.2's layout (a drop-in), set before global placement.
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_DIR)/pin_positions.tcl
 export PIN_REFERENCE = $(abspath checks/reference/svr_lane_footprint.txt)
