@@ -1,9 +1,9 @@
-# ECO ON THE ROUTED TOP
+# ECO ON A ROUTED LEVEL
 # Runs in the router on the filled, routed database between the fill and final-report stages of the flow. The
 # design is timed as sign-off times it: the sign-off constraints of both modes, at SS, TT and FF, on extracted
 # wires. Hold is repaired in both modes at once, so that the shift-mode hold at input ports (which the flow, timing
 # the functional constraints only, leaves alone) and what routing moved get their buffers. Routing and extraction
-# follow each round, and a round that loses is undone. The hold margin is set in tools/top.mk.
+# follow each round, and a round that loses is undone. The margins are set in tools/top.mk.
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
@@ -16,7 +16,7 @@ set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAY
 # MODES AND CORNERS
 set ::clock_tree_built 1
 foreach mode {func shift} {
-  read_sdc -mode $mode $::env(ECO_SDC_DIR)/svr_$mode.sdc
+  read_sdc -mode $mode $::env(ECO_SDC_DIR)/$::env(ECO_DESIGN)_$mode.sdc
 }
 foreach mode {func shift} {
   foreach corner {SS TT FF} {
@@ -30,9 +30,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # REPAIR
 remove_fillers
 set extract [list -ext_model_file $::env(ECO_RCX_RULES)]
-# Setup is repaired with 10 ps in hand, for the difference between the router's extraction and sign-off's (12 ps
-# at the top in run H-1), and with the extra rounds that a narrow miss gets.
-repair_routed_timing -rounds 6 -more_rounds -setup_margin 10 -hold_margin $::env(ECO_HOLD_MARGIN) \
+# Setup is repaired with the margin that tools/top.mk sets for the level, and with the extra rounds that a narrow
+# miss gets.
+repair_routed_timing -rounds 6 -more_rounds -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args $extract -skip_design
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect

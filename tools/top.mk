@@ -91,35 +91,53 @@ svr-early-ci:
 	$(SIGNOFF) run signoff/svr.toml -D build=$(BUILD_DIR) --early $(svr_NETLIST) --out $(svr_ROOT)/signoff-early-ci
 
 # ECO
-# The router repairs hold on the filled, routed top in both modes at SS, TT and FF (tools/eco.tcl), between the
-# flow's fill and final-report stages, so the final views and the GDS are written from the repaired database. The
-# fill's own database is kept as 6_1_fill.pre_eco.odb, and the ECO runs again from it when the script or the
-# constraints change. The stamp holds the checksum of those inputs and of the repaired database.
-svr_ECO := svr-eco
-SVR_ECO_STAMP = $(svr_RESULTS)/6_1_fill.eco
-SVR_ECO_INPUTS := tools/eco.tcl constraints/svr_func.sdc constraints/svr_shift.sdc
-# Sign-off read hold at the AXI inputs in shift mode up to 9 ps worse than the router's extraction did after an
-# ECO with 8 ps in hand, so the ECO keeps 15 ps.
-ECO_HOLD_MARGIN ?= 15
-eco_libs = $(call abstract_libs,$(1)) $(LANE_ABSTRACT)/svr_lane_$(1).lib $(SRAM_LIB)
+# The router repairs hold on the filled, routed database of a level in both modes at SS, TT and FF (tools/eco.tcl),
+# between the flow's fill and final-report stages, so the final views and the GDS are written from the repaired
+# database. The fill's own database is kept as 6_1_fill.pre_eco.odb, and the ECO runs again from it when the script,
+# the constraints or the margin change. The stamp holds the checksum of those inputs and of the repaired database.
+# level_eco: $(1) the level, $(2) its LEFs, $(3) the name of a function of the corner that gives its Liberty files,
+# $(4) and $(5) the signal and clock routing layers, $(6) the hold margin and $(7) the setup margin in ps.
 eco_fillers = $(foreach f,$(FLAVOURS),FILLERxp5_ASAP7_75t_$(f) FILLER_ASAP7_75t_$(f) \
   $(foreach d,1 2 4 6 10,DECAPx$(d)_ASAP7_75t_$(f)))
-
-.PHONY: svr-eco
-svr-eco:
-	@inputs=$$( (cat $(SVR_ECO_INPUTS); echo $(ECO_HOLD_MARGIN)) | md5sum | cut -c1-32); \
-	current=$$(md5sum < $(svr_RESULTS)/6_1_fill.odb | cut -c1-32); \
-	if [ -f $(SVR_ECO_STAMP) ] && [ "$$(cat $(SVR_ECO_STAMP))" = "$$inputs $$current" ]; then \
+define level_eco
+$(1)_ECO := $(1)-eco
+$(1)_ECO_STAMP = $$($(1)_RESULTS)/6_1_fill.eco
+$(1)_ECO_INPUTS := tools/eco.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+.PHONY: $(1)-eco
+$(1)-eco:
+	@inputs=$$$$( (cat $$($(1)_ECO_INPUTS); echo $(6) $(7)) | md5sum | cut -c1-32); \
+	current=$$$$(md5sum < $$($(1)_RESULTS)/6_1_fill.odb | cut -c1-32); \
+	if [ -f $$($(1)_ECO_STAMP) ] && [ "$$$$(cat $$($(1)_ECO_STAMP))" = "$$$$inputs $$$$current" ]; then \
 	  echo "eco: up to date"; exit 0; fi; \
-	if [ ! -f $(SVR_ECO_STAMP) ] || [ "$$(cut -d' ' -f2 $(SVR_ECO_STAMP))" != "$$current" ]; then \
-	  cp $(svr_RESULTS)/6_1_fill.odb $(svr_RESULTS)/6_1_fill.pre_eco.odb; fi; \
-	echo "eco: hold repair on the routed top"; \
-	ECO_LEFS="$(CELL_LEFS) $(SRAM_LEF) $(SVR_LANE_LEF)" ECO_LIBS_SS="$(call eco_libs,SS)" \
-	ECO_LIBS_TT="$(call eco_libs,TT)" ECO_LIBS_FF="$(call eco_libs,FF)" ECO_SDC_DIR=constraints \
-	ECO_DB=$(svr_RESULTS)/6_1_fill.pre_eco.odb ECO_OUT=$(svr_RESULTS)/6_1_fill.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M5-M7 PLATFORM_DIR=$(PLATFORM_DIR) \
-	ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_FILL_CELLS="$(eco_fillers)" \
-	  $(ROUTER) -exit -threads $(THREADS) tools/eco.tcl > $(svr_ROOT)/eco.log 2>&1 \
-	  || { tail -20 $(svr_ROOT)/eco.log; exit 1; }; \
-	mkdir -p $(svr_STAGES); grep -E '^eco |RCX-091[01]|RSZ-00(32|46)' $(svr_ROOT)/eco.log | tee $(svr_STAGES)/eco.txt; \
-	echo "$$inputs $$(md5sum < $(svr_RESULTS)/6_1_fill.odb | cut -c1-32)" > $(SVR_ECO_STAMP)
+	if [ ! -f $$($(1)_ECO_STAMP) ] || [ "$$$$(cut -d' ' -f2 $$($(1)_ECO_STAMP))" != "$$$$current" ]; then \
+	  cp $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_RESULTS)/6_1_fill.pre_eco.odb; fi; \
+	echo "eco: hold repair on the routed $(1)"; \
+	ECO_DESIGN=$(1) ECO_LEFS="$(2)" ECO_LIBS_SS="$$(call $(3),SS)" \
+	ECO_LIBS_TT="$$(call $(3),TT)" ECO_LIBS_FF="$$(call $(3),FF)" ECO_SDC_DIR=constraints \
+	ECO_DB=$$($(1)_RESULTS)/6_1_fill.pre_eco.odb ECO_OUT=$$($(1)_RESULTS)/6_1_fill.odb ECO_HOLD_MARGIN=$(6) ECO_SETUP_MARGIN=$(7) \
+	ECO_SIGNAL_LAYERS=$(4) ECO_CLOCK_LAYERS=$(5) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	ECO_RCX_RULES=$$(PLATFORM_DIR)/rcx_patterns.rules ECO_FILL_CELLS="$$(eco_fillers)" \
+	  $$(ROUTER) -exit -threads $$(THREADS) tools/eco.tcl > $$($(1)_ROOT)/eco.log 2>&1 \
+	  || { tail -20 $$($(1)_ROOT)/eco.log; exit 1; }; \
+	mkdir -p $$($(1)_STAGES); grep -E '^eco |RCX-091[01]|RSZ-00(32|46)' $$($(1)_ROOT)/eco.log | tee $$($(1)_STAGES)/eco.txt; \
+	echo "$$$$inputs $$$$(md5sum < $$($(1)_RESULTS)/6_1_fill.odb | cut -c1-32)" > $$($(1)_ECO_STAMP)
+endef
+
+# Sign-off read hold at the AXI inputs in shift mode up to 9 ps worse than the router's extraction did after an
+# ECO with 8 ps in hand, so the top's ECO keeps 15 ps. 18 ps took 5,584 hold buffers in its first round on one
+# layout, whose detailed routing then did not converge (run T-A2).
+ECO_HOLD_MARGIN ?= 15
+# Setup is repaired with 10 ps in hand, for the difference between the router's extraction and sign-off's (12 ps
+# at the top in run H-1, 8 to 12 ps in runs T-A1 and C-8, where sign-off read more slack than the ECO).
+ECO_SETUP_MARGIN ?= 10
+eco_libs_svr = $(call abstract_libs,$(1)) $(LANE_ABSTRACT)/svr_lane_$(1).lib $(SRAM_LIB)
+$(eval $(call level_eco,svr,$(CELL_LEFS) $(SRAM_LEF) $(SVR_LANE_LEF),eco_libs_svr,M2-M7,M5-M7,$(ECO_HOLD_MARGIN),$(ECO_SETUP_MARGIN)))
+
+# The lane's flow repairs hold to 10 ps at FF on its own estimate, and sign-off read the input ports' hold up to
+# 5 ps worse (run C-8: +5.8 ps functional and +5.1 ps shift at FF, below release 1.2's +8.3 and +8.0). The ECO's
+# timing on the routed wires read the same 5.5 ps before repair. With 15 ps kept, as at the top, sign-off read
+# +15.4 ps in both modes at FF for 671 hold buffers and 0.024 mW (run L-H1); 12 ps took 393 buffers, and 15 leaves
+# the 4 to 6 ps by which flat timing reads hold inside a lane worse than the lane alone.
+LANE_ECO_HOLD_MARGIN ?= 15
+LANE_ECO_SETUP_MARGIN ?= 10
+$(eval $(call level_eco,svr_lane,$(CELL_LEFS),abstract_libs,M2-M6,M2-M6,$(LANE_ECO_HOLD_MARGIN),$(LANE_ECO_SETUP_MARGIN)))
