@@ -25,11 +25,12 @@ lane-signoff: svr_lane-signoff
 
 # SIGN-OFF
 # Each level of the current release from the RTL to its GDS, the sign-off command, and the project's own checks on
-# the routed netlists, the footprint against release 1.2, the spare flops' clocks, the power breakdown with the
-# tap-bank bound, then the hand-off views, their timing, the timing models against flat timing and the flow's
-# parasitics against the sign-off's extraction on each level's worst setup paths. Every
-# step runs even when an earlier one fails, so that one run shows every miss; the target fails at the end if any
-# step did. The release runs follow as make release-runs, once the figures are recorded.
+# the routed netlists, the floorplan and scan targets on each level's placed layout, the footprint against release
+# 1.2, the spare flops' clocks, the power breakdown with the tap-bank bound, then the hand-off views, their timing,
+# the timing models against flat timing and the flow's parasitics against the sign-off's extraction on each
+# level's worst setup paths. Every step runs even when an earlier one fails, so that one run shows every miss; the
+# target fails at the end if any step did. The release runs follow as make release-runs, once the figures are
+# recorded.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 .PHONY: signoff release-runs lane-routed-checks top-routed-checks top-route top-signoff
 signoff_steps = status=0; for step in $(1); do \
@@ -38,7 +39,8 @@ signoff_steps = status=0; for step in $(1); do \
 	done; exit $$status
 
 signoff:
-	@$(call signoff_steps,lane-signoff lane-routed-checks top-signoff top-routed-checks footprint spare-flops-lane \
+	@$(call signoff_steps,lane-signoff lane-routed-checks top-signoff top-routed-checks check-floorplan-lane \
+	  check-floorplan-top footprint spare-flops-lane \
 	  spare-flops-top power-breakdown views handoff-timing models-flat extraction-compare)
 
 # The release bars on the same layouts, each level in a folder of its own; the sign-off command compares each run
