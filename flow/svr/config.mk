@@ -52,6 +52,8 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_DIR)/pin_positions.tcl
 export PIN_REFERENCE = $(abspath checks/reference/svr_footprint.txt)
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/after_global_place.tcl
+# The port buffers are dont_touch (flow/common/port_buffers.tcl), so that repair keeps one on every signal port.
+export KEEP_PORT_BUFFERS = 1
 export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(abspath $(TOP_DIR)/repair_placed.tcl)
 export TNS_END_PERCENT = 100
