@@ -120,6 +120,32 @@ under each copy and judges the worst setup and hold of all paths, without groups
 
 .. include:: hold_report.rst
 
+Release 2.0: the lane's port hold and the top's setup after routing
+-------------------------------------------------------------------
+
+C-8 gave the lane +5.8 ps (functional) and +5.1 ps (shift) of hold at FF, below release 1.2's +8.3 and +8.0, on
+the input ports' paths (``sc_data[23]`` to ``u_input.line[23]``). The lane's flow repairs hold to 10 ps on its own
+estimate before routing, and nothing repaired it after. The lane now gets the top's routed ECO (``tools/eco.tcl``
+from ``make svr_lane-eco``): hold in both modes at SS, TT and FF on the extracted routed wires, with 15 ps kept.
+The ECO's timing read 5.5 ps before repair, as sign-off did, and sign-off read +15.4 ps after it (run L-H1, 671
+hold buffers, +0.024 mW).
+
+The top's setup after routing moves by tens of picoseconds with any change of placement. After the lockup latch
+and the focus spares were kept inside the hub (commit 1deeb9a), the routed top had -21.7 ps before its ECO, the
+ECO ended at +13.6 ps and sign-off read +21.6 ps (run T-A1), under the 25 ps that 2.0 keeps; the path was a
+half-band adder chain with a 17.9 fF wire after a rebuffer. An ECO with 25 ps of setup and 18 ps of hold in hand
+took 5,584 hold buffers in its first round and its routing did not converge (run T-A2, stopped). With the placer's
+own buffering dropped (``GPL_KEEP_OVERFLOW = 0``, run T-B1) the routed top had +32.9 ps before its ECO and
+sign-off read +38.2 ps of setup and +14.4 ps of hold at FF with the ECO's margins unchanged (10 ps setup, 15 ps
+hold). That is the placement of release 2.0.
+
+Run F-1 (clean checkout of commit b4b46c7) rebuilt T-B1's layouts byte for byte, and its top failed the sign-off's
+electrical check on one item: repair after placement had rebuilt the logic behind ``s_axi_wdata[23]`` and folded
+the port's input buffer into it (``remap85973``), so the port met logic with no buffer between. T-B1 had run only
+the slack and power checks and did not show it. The top's port buffers are now dont_touch from the end of global
+placement (``flow/common/port_buffers.tcl``, commit e5faf16), and run F-2 rebuilt the top from its floorplan with
+that alone changed; the lane's layout is unchanged (its DEF equals F-1's by MD5).
+
 Parasitics against the sign-off's extraction
 --------------------------------------------
 

@@ -857,12 +857,13 @@ view puts each tap bank at 5.91 mW on the workload, about four times the 1.5 mW 
 Release 2.0 candidate: power before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0, the power release, is not yet delivered; the figures below are those of its first clean-checkout run,
-C-8 (commit 018805d, lane run L-S14, top run T-S10), on the same workload, mode, corner and method as release 1.2's.
-The outline, every pin of both levels and the lane's LEF pins and size equal release 1.2's (``make footprint``), so
-the supply straps and sites above are unchanged. Each tap bank's two clocks are gated, the register file, tap
-control, gather and the lane's register unit have clock gates, the trees use smaller buffers below their roots, and
-the lane's cells with slack moved from SLVT to LVT (run record Power, rows P-1 to P-7).
+Release 2.0, the power release, is not yet delivered; the figures below are those of its last runs, the lane of
+F-1 (commit b4b46c7, run L-S15) and the top of F-2 (commit 2d80ac5, run T-S12), on the same workload, mode, corner
+and method as release 1.2's. The outline, every pin of both levels and the lane's LEF pins and size equal release
+1.2's (``make footprint``), so the supply straps and sites above are unchanged. Each tap bank's two clocks are
+gated, the register file, tap control, gather and the lane's register unit have clock gates, the trees use smaller
+buffers below their roots, and the lane's cells with slack moved from SLVT to LVT (run record Power, rows P-1 to
+P-9).
 
 .. list-table::
    :header-rows: 1
@@ -870,50 +871,52 @@ the lane's cells with slack moved from SLVT to LVT (run record Power, rows P-1 t
 
    * - Figure
      - Release 1.2
-     - 2.0 candidate (C-8)
+     - 2.0 candidate
      - Goal of 2.0
      - Runs
    * - Power of one lane
      - 6.33 mW
-     - 6.02 mW
+     - 6.10 mW
      - 5.70 mW
-     - E-L2, L-S14
+     - E-L2, L-S15
    * - Each tap bank, Liberty (per-instance list)
      - 4.41 mW
      - 0.148 mW
      - 1.5 mW
-     - E-T2, T-S10
+     - E-T2, T-S12
    * - Each tap bank as the sign-off total counts it (with the limits' 1.5 mW)
      - 5.91 mW
      - 1.65 mW
      -
-     - E-T2, T-S10
+     - E-T2, T-S12
    * - The top's own cells, clock gates included
      - 32.01 mW
-     - 31.06 mW
+     - 31.10 mW
      - 28.8 mW
-     - E-T2, T-S10
+     - E-T2, T-S12
    * - Whole block, each lane by its own run
      - 129.99 mW
-     - 92.38 mW
+     - 93.07 mW
      - 86.4 mW
-     - E-T2, T-S10
+     - E-T2, T-S12
    * - Static IR drop in a lane, VDD and VSS
      - 0.25%, 0.33%
-     - 0.25%, 0.22%
+     - 0.29%, 0.35%
      - 0.8%
-     - L-S11, L-S14
+     - L-S11, L-S15
    * - Static IR drop in the top, VDD and VSS, estimate
      - 1.59%, 1.39%
-     - 0.91%, 0.85%
+     - 1.16%, 0.88%
      - 2.2%
-     - T-S7, T-S10
+     - T-S7, T-S12
 
 The goals of the lane, the top's own cells and the block are not met and stand open in the pending list with their
 causes: the lane's and the channelizer's registers load in every cycle, so gating does not reach them, and the
 limits add 1.5 mW to each tap bank on top of its Liberty figure, so the eight banks count 13.2 mW where the goal's
 sum allows 12.0. A gated tap bank with tap traffic stays near its leakage: one tap load and one snapshot a lane
-every 10 us add about 6.5 uW a bank (an estimate from the typical view's energies, run record Power).
+every 10 us add about 6.5 uW a bank (an estimate from the typical view's energies, run record Power). The first
+candidate, C-8, drew 6.02 mW a lane, 31.06 mW in the top's own cells and 92.38 mW in all; the lane's routed hold
+repair and the placement changes that closed F-1 and F-2 cost 0.08 mW a lane and 0.04 mW at the top.
 
 Drop against site spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -989,7 +992,8 @@ of 5.91), the same three spacings read (``make supply-spacing`` on C-8's layout,
      - I-10
 
 With the tap banks gated the 43.2 um spacing leaves 0.97% of the top's 2.2% at VDD, where release 1.1's layout
-left 0.09%; the need for sites at most 43.2 um apart stands until 2.0 is delivered.
+left 0.09%; the need for sites at most 43.2 um apart stands until 2.0 is delivered. The spacings were not run
+again on F-2's layout, whose drop with every site is 1.16% (VDD) against C-8's 0.91%.
 
 Tap sets and quadrant after reset
 ---------------------------------

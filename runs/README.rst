@@ -372,6 +372,96 @@ A dash means the stage was not reached or the figure does not apply.
      - 0
      - 0 judged
      - 69,547 cells
+   * - L-H1
+     - svr_lane
+     - routed with the lane ECO at 15 ps (commit 79d62a5 on C-8's sources); sign-off power and timing checks only
+     - +37.5
+     - (one figure for both clocks)
+     - 0
+     - +15.4 (func), +15.4 (shift)
+     - 0
+     - -
+     - -
+   * - L-H2
+     - svr_lane
+     - as L-H1 with 12 ps in the ECO; stopped in its sign-off checks
+     - -
+     - -
+     - -
+     - +13.9 (ECO's own timing)
+     - 0
+     - -
+     - -
+   * - L-K1
+     - svr_lane
+     - as L-H1 with GPL_KEEP_OVERFLOW = 0; sign-off power and timing checks only
+     - +35.7
+     - (one figure for both clocks)
+     - 0
+     - +15.4 (func), +15.4 (shift)
+     - 0
+     - -
+     - -
+   * - T-A1
+     - svr
+     - routed, latch and focus spares in the hub, lane ECO; sign-off slack check only
+     - +21.6
+     - (one figure for both clocks)
+     - 0
+     - +12.9
+     - 0
+     - -
+     - -
+   * - T-A2
+     - svr
+     - as T-A1 with the top ECO at 25 ps setup, 18 ps hold; stopped in the ECO's routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - T-B1
+     - svr
+     - routed, commit 1deeb9a's placement (GPL_KEEP_OVERFLOW = 0); sign-off slack and power checks only
+     - +38.2
+     - (one figure for both clocks)
+     - 0
+     - +14.4
+     - 0
+     - -
+     - -
+   * - L-S15
+     - svr_lane
+     - make signoff, clean checkout b4b46c7 (F-1): SIGNOFF OPEN, goals only
+     - +33.8
+     - (one figure for both clocks)
+     - 0
+     - +15.3 (func), +15.2 (shift)
+     - 0
+     - 0
+     - 3,335.1
+   * - T-S11
+     - svr
+     - make signoff, clean checkout b4b46c7 (F-1): SIGNOFF FAIL, electrical (one port without a buffer); layout of T-B1
+     - +38.2
+     - (one figure for both clocks)
+     - 0
+     - +14.4
+     - 0
+     - 0 judged
+     - 9,464.7
+   * - T-S12
+     - svr
+     - top of 2d80ac5 rebuilt from its floorplan in a copy of F-1's build (F-2): SIGNOFF FAIL, levels and goals, the lane's GDS merged again
+     - +27.9
+     - (one figure for both clocks)
+     - 0
+     - +66.6 (func), +6.8 (shift)
+     - 0
+     - 0 judged
+     - 9,455.9
 
 T-5, T-8, T-9, T-11 and T-12 are in the top closure record; their figures were not kept for this table in full. The
 records also hold the hand-off timing runs (H-1, H-2), the timing-model runs M-1, M-2 and M-3, the drop runs

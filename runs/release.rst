@@ -28,6 +28,10 @@ the record of sign-off figures (``runs/signoff.csv``), which no build step reads
      - C-7 (L-S13, T-S9, E-L2, E-T2), R-L4, R-T3
      - Metal-only ECO of 1.1: FEC bit labeling, SLVERR for read-only and write-only registers, ID 0x5356_5202
 
+Release 2.0 (power recovery) is not in the list: its sign-off runs give SIGNOFF OPEN at both levels, open only
+on the power goals of the project's configurations, and ``signoff run --release``, under which nothing may be
+open, fails on them (run R-L5 at the lane; section Release 2.0 below).
+
 The RTL was frozen from commit 37bac0b to release 1.2; release 2.0 opens it for power work, each change named in
 its commit. A clone holds no tags, so releases are named by commit alone.
 
@@ -232,3 +236,29 @@ flow, 8 jobs for the sign-off command) led to it:
 
 The record of E-T2's figures, which ``svr_eco1`` had not had before, was committed after the run in commit
 5ffc75c; R-T3 read it from the run's checkout before that commit, with the same content.
+
+Release 2.0 (not released)
+--------------------------
+
+Release 2.0's sources were run twice in this way on 24 and 25 December 2026:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - F-1: ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`` on a clean checkout of b4b46c7,
+       empty build folder
+     - Lane (L-S15): SIGNOFF OPEN, 26 checks passed, open only the goals (``power_mw`` 6.0975 against 5.70).
+       Top (T-S11): SIGNOFF FAIL on the electrical check (``port_buffers``: ``s_axi_wdata[23]`` met logic with no
+       buffer between), open the goals and the levels item. The run was stopped in the top's routed checks.
+   * - R-L5: ``signoff run signoff/svr_lane.toml --release`` on F-1's lane, in F-1's work tree with the record as
+       F-1 wrote it (the lane's rows of ``runs/signoff.csv`` as committed with these notes)
+     - SIGNOFF FAIL on the goals alone: a release allows nothing open. 27 checks passed, the record among them.
+   * - F-2: the top of commit 2d80ac5 (its port buffers dont_touch) rebuilt from its floorplan in a copy of F-1's
+       build folder, the lane unchanged (its routed DEF equals F-1's, MD5 a9a91f37...), then ``make top-signoff``
+       with the record and the steps of ``make signoff`` after it
+     - See the runs table (T-S12) and the README's status for the verdict and the open items.
+
+The release list keeps 1.2 as the current release. F-1 and F-2 are not one ``make signoff`` of one commit: the lane
+of commit 2d80ac5 was not signed off from a clean checkout, though its layout equals F-1's.
