@@ -462,6 +462,16 @@ A dash means the stage was not reached or the figure does not apply.
      - 0
      - 0 judged
      - 9,455.9
+   * - L-S16
+     - svr_lane
+     - make svr_lane-signoff on F-2's build (lane DEF equal to L-S15's, GDS merged again): SIGNOFF OPEN, goals only
+     - +33.8
+     - (one figure for both clocks)
+     - 0
+     - +15.3 (func), +15.2 (shift)
+     - 0
+     - 0
+     - 3,335.1
 
 T-5, T-8, T-9, T-11 and T-12 are in the top closure record; their figures were not kept for this table in full. The
 records also hold the hand-off timing runs (H-1, H-2), the timing-model runs M-1, M-2 and M-3, the drop runs

@@ -258,7 +258,10 @@ Release 2.0's sources were run twice in this way on 24 and 25 December 2026:
    * - F-2: the top of commit 2d80ac5 (its port buffers dont_touch) rebuilt from its floorplan in a copy of F-1's
        build folder, the lane unchanged (its routed DEF equals F-1's, MD5 a9a91f37...), then ``make top-signoff``
        with the record and the steps of ``make signoff`` after it
-     - See the runs table (T-S12) and the README's status for the verdict and the open items.
+     - T-S12: SIGNOFF FAIL on levels and goals only, because F-2 merged the lane's GDS again and F-1's lane run
+       had not judged it. L-S16 (the lane's sign-off on F-2's build): SIGNOFF OPEN, goals only. The top's power,
+       levels and goals checks again with it: 93.067 mW, levels open, both power goals open. The record of
+       ``runs/signoff.csv`` holds L-S16's lane rows and T-S12's top rows with that run's power figures.
 
 The release list keeps 1.2 as the current release. F-1 and F-2 are not one ``make signoff`` of one commit: the lane
 of commit 2d80ac5 was not signed off from a clean checkout, though its layout equals F-1's.
