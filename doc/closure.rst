@@ -202,3 +202,6 @@ as ground, so only the total moves delay, and cells with small drive on the DFT'
 (data-net wire capacitance 19.3 to 19.9% above the sign-off's on these four paths). Every difference is on the flow's side,
 so the flow's figure is the safe one, and the flat check (which reads the flow's parasitics) gives 33.3 ps where the
 sign-off gives 46.5 ps.
+
+Release 2.0 candidate (lane of F-1, top of F-2). Lane: 22 endpoints, none differing by more than 10 ps. Top: 21
+endpoints, none differing by more than 10 ps (``make extraction-compare`` on F-2's build).
