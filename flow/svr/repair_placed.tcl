@@ -15,6 +15,13 @@ repair_design
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 return_logic_to_hub
 detailed_placement
+
+# SPARE COVER
+# Registers that legalization moved out of their spares' reach get clusters of their own, legalized here.
+source [file join [file dirname [info script]] ../common/spare_cover.tcl]
+if {$::spare_cover_added} {
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
