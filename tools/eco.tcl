@@ -14,22 +14,29 @@ read_db $::env(ECO_DB)
 set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
 
 # MODES AND CORNERS
+# The port budgets of the SDCs count from the register whose clock arrival lies nearest the mean, which the
+# constraints choose as they are read. Read before the corners and the extracted wires, they chose it on the
+# default corner without wires: at the top a spare flop that arrives 10 ps after the mean with wires at FF, so the
+# ECO read shift-mode hold at input ports 8 ps better than sign-off did (run F-2: +15.0 against +6.8 ps). The
+# corners and the wires therefore come first, and the constraints after them.
 set ::clock_tree_built 1
 foreach mode {func shift} {
-  read_sdc -mode $mode $::env(ECO_SDC_DIR)/$::env(ECO_DESIGN)_$mode.sdc
-}
-foreach mode {func shift} {
+  set_mode $mode
   foreach corner {SS TT FF} {
     define_scene ${mode}_$corner -mode $mode -liberty $::env(ECO_LIBS_$corner)
   }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set extract [list -ext_model_file $::env(ECO_RCX_RULES)]
+extract_parasitics {*}$extract -for_timing
+foreach mode {func shift} {
+  read_sdc -mode $mode $::env(ECO_SDC_DIR)/$::env(ECO_DESIGN)_$mode.sdc
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # REPAIR
 remove_fillers
-set extract [list -ext_model_file $::env(ECO_RCX_RULES)]
 # Setup is repaired with the margin that tools/top.mk sets for the level, and with the extra rounds that a narrow
 # miss gets.
 repair_routed_timing -rounds 6 -more_rounds -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \

@@ -124,7 +124,7 @@ $$($(1)_ROOT)/floorplan.stamp: $$($(1)_ROOT)/floorplan.mk $$(wildcard flow/$(1)/
 	mv $$@.new $$@
 
 $$($(1)_ROOT)/place.stamp: flow/common/stage.tcl flow/common/after_global_place.tcl flow/common/scan_stitch.tcl \
-  flow/common/spare_cells.tcl flow/common/pin_positions.tcl checks/reference/$(1)_footprint.txt \
+  flow/common/spare_cells.tcl flow/common/spare_common.tcl flow/common/spare_cover.tcl flow/common/pin_positions.tcl checks/reference/$(1)_footprint.txt \
   flow/common/repair_setup.tcl flow/common/after_detail_place.tcl flow/common/port_buffers.tcl
 	cat $$^ | md5sum > $$@.new
 	cmp -s $$@.new $$@ || rm -f $$($(1)_RESULTS)/3_1_place_gp_skip_io.odb

@@ -127,9 +127,11 @@ endef
 # ECO with 8 ps in hand, so the top's ECO keeps 15 ps. 18 ps took 5,584 hold buffers in its first round on one
 # layout, whose detailed routing then did not converge (run T-A2).
 ECO_HOLD_MARGIN ?= 15
-# Setup is repaired with 10 ps in hand, for the difference between the router's extraction and sign-off's (12 ps
-# at the top in run H-1, 8 to 12 ps in runs T-A1 and C-8, where sign-off read more slack than the ECO).
-ECO_SETUP_MARGIN ?= 10
+# Setup is repaired with 27 ps in hand. Sign-off read 5 to 12 ps more slack than the ECO (runs H-1, T-A1, C-8,
+# F-2), but flat timing of the top with the lanes' netlists read what the ECO read (run F-2: +22.4 ps against the
+# ECO's +22.41 on the same path, sign-off +27.9), and the flat check wants 25 ps; 2 ps are kept for the flat
+# check's own reading.
+ECO_SETUP_MARGIN ?= 27
 eco_libs_svr = $(call abstract_libs,$(1)) $(LANE_ABSTRACT)/svr_lane_$(1).lib $(SRAM_LIB)
 $(eval $(call level_eco,svr,$(CELL_LEFS) $(SRAM_LEF) $(SVR_LANE_LEF),eco_libs_svr,M2-M7,M5-M7,$(ECO_HOLD_MARGIN),$(ECO_SETUP_MARGIN)))
 
