@@ -3,9 +3,11 @@
 # those registers still stand outside their region and count at its nearest point. Legalization then spread the
 # registers that had piled up at the region's edge along its edge row, one of them 29 um, and the spare-flop check
 # found it 39.6 um from the nearest spare flop, against a reach of 20 um (run F-2). Here, on the legal placement,
-# every register of those patterns that lacks a spare flop of each domain within the reach (x plus y, centre to
-# centre, as the check measures) gets a cluster among its neighbours, chosen as spare_cells.tcl chooses them. The
-# caller legalizes the new cells; ::spare_cover_added tells it how many clusters came.
+# every register of those patterns that lacks a spare flop of each domain within SPARE_COVER_LEGAL_REACH (x plus
+# y, centre to centre, as the check measures) gets a cluster among its neighbours, chosen as spare_cells.tcl
+# chooses them. The registers keep their places from here on but for the ECO's small moves, so this reach may be
+# wider than the one kept ahead of legalization. The caller legalizes the new cells; ::spare_cover_added tells it
+# how many clusters came.
 source [file join [file dirname [info script]] spare_common.tcl]
 
 set ::spare_cover_added 0
@@ -13,7 +15,7 @@ set cover [expr {[info exists ::env(SPARE_COVER)] ? $::env(SPARE_COVER) : ""}]
 if {[llength $cover]} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
-  set reach [lindex $cover 0]
+  set reach $::env(SPARE_COVER_LEGAL_REACH)
   set spare_clocks [spare_clock_nets $block]
 
   # Spare flops of each domain, and the number of the next cluster

@@ -63,7 +63,9 @@ export TNS_END_PERCENT = 100
 # the tap control, and clusters among the register file, tap control and gather until each of their registers is
 # within 14 um (x plus y) of one at global placement, also between the tap banks and in the channels. A register
 # is counted inside the logic's region, where the flow moves it. The 6 um left of the 20 um at which every such
-# register must have a spare flop of each domain is for legalization and the registers' later moves. The clk_core
+# register must have a spare flop of each domain is for legalization and the registers' later moves. Legalization
+# still moved one register 29 um (run F-2), so after it every register without a spare flop of each domain within
+# 18 um gets a cluster of its own; 2 um are left for the ECO's moves. The clk_core
 # flops hang on the root mux's output and the clk_half flops on the clk_half gate's, never on a tap bank's or a
 # register group's gate.
 export SPARE_REGION = svr_hub
@@ -72,6 +74,7 @@ export SPARE_GRID = 8 4
 export SPARE_FOCUS = u_axi_regs.* 4 u_tap_ctrl.* 8
 export SPARE_COVER = 14 u_axi_regs.* u_tap_ctrl.* u_gather*
 export SPARE_COVER_REGION = svr_logic_region
+export SPARE_COVER_LEGAL_REACH = 18
 export SPARE_CLOCKS = core u_clock_ctrl.u_root_mux.u_select/Y half u_clock_ctrl.u_half_gate.u_icg/GCLK
 
 # CLOCK TREE
