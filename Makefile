@@ -41,7 +41,7 @@ signoff_steps = status=0; for step in $(1); do \
 signoff:
 	@$(call signoff_steps,lane-signoff lane-routed-checks top-signoff top-routed-checks check-floorplan-lane \
 	  check-floorplan-top footprint spare-flops-lane \
-	  spare-flops-top power-breakdown views handoff-timing models-flat extraction-compare)
+	  spare-flops-top power-breakdown views handoff-timing models-flat models-flat-selftest extraction-compare)
 
 # The release bars on the same layouts, each level in a folder of its own; the sign-off command compares each run
 # with the record that the commit holds.

@@ -17,8 +17,11 @@ MODELS_MODES := func shift
 MODELS_KINDS := model flat view
 MODELS_CHAINS := 8
 
-# Run M-1 found the models within 0.05 ps of flat timing at scan_in and 1.7 ps at scan_out, where the model's
-# table spans 0.2 to 23 fF around the 5 fF load, and the lane's view within 1.4 ps. A model of another corner is
+# Run M-1 found the models within 0.05 ps of flat timing at scan_in and 1.7 ps at scan_out, and the lane's view
+# within 1.4 ps. A model's scan_out pin carries its port net's wire as its capacitance, and its table's load axis
+# starts there, so the judge reads the clock to output at the 5 fF load plus that wire, as a timer does. Read at
+# 5 fF alone, two ports whose buffers stand 39 and 44 um from their pins came out 3.7 and 4.3 ps early (run F-2),
+# and within 0.1 ps of flat timing once the wire was counted. A model of another corner is
 # off by tens of ps on nearly every arc. 3 ps leaves room for the table's interpolation and stays under half of the
 # 8 ps hold uncertainty that a chip keeps on these paths.
 MODELS_TOLERANCE ?= 3
@@ -85,7 +88,8 @@ models-flat: $(models_files)
 
 # SELF-TEST
 # The judge must fail on the same sessions with no tolerance, with each model of the next corner in its place and
-# no copy of the layout beside them, and with a port's figures and a corner's view session taken out.
+# no copy of the layout beside them, with a port's figures and a corner's view session taken out, and with 20 fF
+# of wire on every scan_out pin of copies of the models, which it reads only by counting the pin's capacitance.
 MODELS_SELFTEST = $(MODELS_DIR)/selftest
 
 models-flat-selftest: $(models_files)
@@ -118,3 +122,11 @@ models-flat-selftest: $(models_files)
 	grep -q '^FAIL func_TT: scan_in\[3\] rise: no flat figure for setup' $(MODELS_SELFTEST)/missing.log
 	grep -q '^FAIL view_shift_FF: no results' $(MODELS_SELFTEST)/missing.log
 	! grep -q '^FAIL shift_' $(MODELS_SELFTEST)/missing.log
+	mkdir -p $(MODELS_SELFTEST)/heavy
+	for lib in $(MODELS_VIEWS)/svr*_??.lib; do \
+	  sed '/pin("scan_out\[/,/max_transition/s/^\( *\)\(rise_\|fall_\|\)capacitance : [0-9.]*;/\1\2capacitance : 20;/' \
+	    $$lib > $(MODELS_SELFTEST)/heavy/$$(basename $$lib); done
+	! $(models_judge) --results $(MODELS_DIR) --models $(MODELS_SELFTEST)/heavy --tolerance $(MODELS_TOLERANCE) \
+	  --rst $(MODELS_SELFTEST)/heavy.rst --json $(MODELS_SELFTEST)/heavy.json > $(MODELS_SELFTEST)/heavy.log
+	grep -c '^FAIL .*: scan_out\[' $(MODELS_SELFTEST)/heavy.log
+	grep -q '^FAIL shift_SS: scan_out\[0\] rise late differs by +' $(MODELS_SELFTEST)/heavy.log

@@ -107,7 +107,9 @@ def table_value(table, templates, point):
 
 def model_arcs(path, clock, load):
     """Library name, and {port: {figure_edge: ps}} of the scan ports: setup and hold at zero transitions, clock to
-    output late and early at a zero clock transition and the given load"""
+    output late and early at a zero clock transition and the given load. A model's output pin carries the wire of
+    its port net as its capacitance, and its tables count that wire in the net's capacitance, as a timer does, so
+    the clock to output is read at the given load plus the pin's own capacitance."""
     root = liberty_groups(open(path).read())
     libraries = [group for group in root["children"] if group["kind"] == "library"]
     if len(libraries) != 1:
@@ -124,6 +126,8 @@ def model_arcs(path, clock, load):
         if pin["kind"] != "pin" or not re.fullmatch(r"scan_(in|out)\[\d+\]", pin["name"]):
             continue
         figures = arcs.setdefault(pin["name"], {})
+        own = {edge: float(pin["attributes"].get(f"{edge}_capacitance", pin["attributes"].get("capacitance", 0)))
+               for edge in EDGES}
         for timing in (child for child in pin["children"] if child["kind"] == "timing"):
             if timing["attributes"].get("related_pin") != clock:
                 continue
@@ -141,7 +145,8 @@ def model_arcs(path, clock, load):
                 edge = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise",
                         "cell_fall": "fall"}.get(table["kind"])
                 if edge:
-                    figures[f"{figure}_{edge}"] = table_value(table, templates, point)
+                    at = dict(point, total_output_net_capacitance=load + own[edge])
+                    figures[f"{figure}_{edge}"] = table_value(table, templates, at)
     return library["name"], arcs
 
 
