@@ -146,6 +146,54 @@ the slack and power checks and did not show it. The top's port buffers are now d
 placement (``flow/common/port_buffers.tcl``, commit e5faf16), and run F-2 rebuilt the top from its floorplan with
 that alone changed; the lane's layout is unchanged (its DEF equals F-1's by MD5).
 
+Release 2.0: port budgets in the ECO, the spares' reach and the models' ports
+-------------------------------------------------------------------------------
+
+F-2's top read +6.8 ps of hold at FF in scan shift on two input ports (``adc_s2_data[56]``, ``s_axi_awaddr[11]``),
+where the routed ECO had read +15.0 ps on the same layout. Both constraints give the input delays of those ports
+with ``-reference_pin``, a register whose clock arrival lies nearest the tree's mean, which the SDC chooses as it
+is read. The ECO read its SDCs before it had set its corners and before it had extracted the wires, so it chose on
+the session's default corner with no wires: a spare flop that arrives 10.3 ps after the mean once the wires count
+(``spare_048_flop_half``, 282.4 ps at FF). Sign-off, one corner a run with its own extraction, chose a
+half-band register at 272.3 ps. With the corners and the extracted wires set first and the SDCs read after them
+(``tools/eco.tcl``), the ECO chose a ten-point DFT register at 271.05 ps and read the two ports at +10.8 and
++9.7 ps on F-2's layout (probe on F-2's database); the 4 ps left between it and sign-off's +6.8 are the two
+extractions. The ECO's setup margin at the top went from 10 to 27 ps: flat timing with the lanes' netlists read
+what the ECO read (F-2: +22.4 against +22.41 ps on the same DFT path), and the flat check wants 25.
+
+F-2's summary of the ECO (``stages/eco.txt``) also printed, for each scene, the first path group's worst path
+instead of the worst of all groups: +122.8, +88.2 and +66.6 ps of functional hold at SS, TT and FF, which the
+records of F-2 took as the top's figures. Sign-off read +27.5, +14.8 and +11.7 ps there, on
+``adc_s2_data[56]``, so F-2's functional hold at FF was also below release 1.2's +13.8 ps. The ECO's own rounds
+judge the worst path over all scenes (its ``RCX-0911`` lines), so its repair was not misled, only the summary.
+
+The spare-flop check failed on F-2 on one register of the register file (``u_axi_regs.w_data[16]``), 39.6 um from
+the nearest spare flop against the 20 um asked. The clusters that cover the register file, tap control and gather
+are placed after global placement, when registers that still stand outside their region count at its nearest
+point; the registers piled at the region's north edge were then spread along its edge row by legalization, this
+one 29 um. After the top's last detailed placement, ``flow/common/spare_cover.tcl`` now gives each such register
+that has no spare flop of each domain within 18 um a cluster among its neighbours. On F-2's placement that was one
+cluster; 14 um would have taken 11 clusters for 28 registers. The floorplan check passed 19 of 19 with 67 clusters,
+the spare-flop check at most 17.5 um.
+
+The timing models missed flat timing by 3.0 to 4.3 ps on ``scan_out[2]`` and ``scan_out[4]`` in F-2. The views were
+right; the project's judge read them wrongly. A model's output pin carries its port net's wire as its capacitance
+(4.47 and 4.10 fF there, at most 0.8 fF elsewhere, since the two ports' buffers stood 44 and 39 um from their
+pins after the tree), and the model's table counts that wire in the net's load, as a timer does; the judge read
+the table at the 5 fF load alone. Read at the load plus the pin's capacitance (``checks/models_flat.py``), F-2's
+models were within 2.3 ps of flat timing on every arc and ``scan_out[2]`` within 0.1 ps; with the pins'
+capacitances set to zero the judge gave the eleven misses again. The self-test gained a case with 20 fF on every
+``scan_out`` pin, which fails 192 arcs.
+
+Run F-3 (one ``make signoff`` of commit 3f7dafd from a clean checkout) built both levels with these changes. The
+lane's ECO read +6.0 ps of hold before repair (F-1: +4.4) and put 646 hold buffers in; sign-off read +33.8 ps of
+setup and +15.2 ps of hold at FF in both modes (L-S17). The top's routed setup was +48.5 ps before its ECO, so the
+ECO repaired hold alone (4,088 buffers, -50.1 ps before, +15.0 after); sign-off read +53.9 ps of setup at SS and
++14.2 ps of hold at FF in both modes (T-S13), above release 1.2's +13.8 and +9.9, and the flat check +27.4 ps of
+setup (now a lane's FIR path) and +15.0 ps of hold at FF. One cluster was added after legalization, and every
+register of the register file, tap control and gather has a spare flop of each domain within 20 um. A trial of the
+same commit's top on F-2's lane (run T-C1, the sign-off's slack and electrical checks) had read +37.0 and +14.3 ps.
+
 Parasitics against the sign-off's extraction
 --------------------------------------------
 
@@ -205,3 +253,13 @@ sign-off gives 46.5 ps.
 
 Release 2.0 candidate (lane of F-1, top of F-2). Lane: 22 endpoints, none differing by more than 10 ps. Top: 21
 endpoints, none differing by more than 10 ps (``make extraction-compare`` on F-2's build).
+
+Release 2.0 candidate (F-3). Lane: 22 endpoints, none differing by more than 10 ps. Top: 21 endpoints, one differs
+by more than 10 ps, ``u_channelizer.g_component[1].u_pfb.branch_i[7][10]`` (flow +56.6 ps, sign-off +67.8 ps,
+change +11.2 ps): the same path in both, a chain of full adders from ``u_pfb.history_i[1][2][2]`` that ends in two
+hold buffers (HB2xp67, HB1xp67). By part the change is +11.8 ps in the data path's cells, -2.5 ps in the launch
+clock and +1.3 ps in the capture clock; the flow gives the data nets' wires 20.5% more capacitance (5.46 against
+4.53 fF, the sign-off counting 2.26 fF of it as coupling where the flow counts 0.48), with resistance within 2.2%,
+and the two hold buffers on their longer wires take 4.5 ps of the change. It is the same cause as C-8's four: the
+flow's extraction carries more load (124.9 against 115.2 pF over the whole top), and the flow's figure is the safe
+one (``make extraction-compare`` on F-3's build).

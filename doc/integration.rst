@@ -857,8 +857,8 @@ view puts each tap bank at 5.91 mW on the workload, about four times the 1.5 mW 
 Release 2.0 candidate: power before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0, the power release, is not yet delivered; the figures below are those of its last runs, the lane of
-F-1 (commit b4b46c7, run L-S15) and the top of F-2 (commit 2d80ac5, run T-S12), on the same workload, mode, corner
+Release 2.0, the power release, is not yet delivered; the figures below are those of its last run, F-3 (one
+``make signoff`` of commit 3f7dafd, runs L-S17 and T-S13), on the same workload, mode, corner
 and method as release 1.2's. The outline, every pin of both levels and the lane's LEF pins and size equal release
 1.2's (``make footprint``), so the supply straps and sites above are unchanged. Each tap bank's two clocks are
 gated, the register file, tap control, gather and the lane's register unit have clock gates, the trees use smaller
@@ -876,39 +876,39 @@ P-9).
      - Runs
    * - Power of one lane
      - 6.33 mW
-     - 6.10 mW
+     - 6.09 mW
      - 5.70 mW
-     - E-L2, L-S15
+     - E-L2, L-S17
    * - Each tap bank, Liberty (per-instance list)
      - 4.41 mW
      - 0.148 mW
      - 1.5 mW
-     - E-T2, T-S12
+     - E-T2, T-S13
    * - Each tap bank as the sign-off total counts it (with the limits' 1.5 mW)
      - 5.91 mW
      - 1.65 mW
      -
-     - E-T2, T-S12
+     - E-T2, T-S13
    * - The top's own cells, clock gates included
      - 32.01 mW
-     - 31.10 mW
+     - 31.45 mW
      - 28.8 mW
-     - E-T2, T-S12
+     - E-T2, T-S13
    * - Whole block, each lane by its own run
      - 129.99 mW
-     - 93.07 mW
+     - 93.39 mW
      - 86.4 mW
-     - E-T2, T-S12
+     - E-T2, T-S13
    * - Static IR drop in a lane, VDD and VSS
      - 0.25%, 0.33%
      - 0.29%, 0.35%
      - 0.8%
-     - L-S11, L-S15
+     - L-S11, L-S17
    * - Static IR drop in the top, VDD and VSS, estimate
      - 1.59%, 1.39%
-     - 1.16%, 0.88%
+     - 1.02%, 0.74%
      - 2.2%
-     - T-S7, T-S12
+     - T-S7, T-S13
 
 The goals of the lane, the top's own cells and the block are not met and stand open in the pending list with their
 causes: the lane's and the channelizer's registers load in every cycle, so gating does not reach them, and the
@@ -916,7 +916,7 @@ limits add 1.5 mW to each tap bank on top of its Liberty figure, so the eight ba
 sum allows 12.0. A gated tap bank with tap traffic stays near its leakage: one tap load and one snapshot a lane
 every 10 us add about 6.5 uW a bank (an estimate from the typical view's energies, run record Power). The first
 candidate, C-8, drew 6.02 mW a lane, 31.06 mW in the top's own cells and 92.38 mW in all; the lane's routed hold
-repair and the placement changes that closed F-1 and F-2 cost 0.08 mW a lane and 0.04 mW at the top.
+repair and the placement changes that closed F-1 to F-3 cost 0.08 mW a lane and 0.39 mW at the top.
 
 Drop against site spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -458,7 +458,7 @@ A dash means the stage was not reached or the figure does not apply.
      - +27.9
      - (one figure for both clocks)
      - 0
-     - +66.6 (func), +6.8 (shift)
+     - +11.7 (func), +6.8 (shift)
      - 0
      - 0 judged
      - 9,455.9
@@ -472,6 +472,36 @@ A dash means the stage was not reached or the figure does not apply.
      - 0
      - 0
      - 3,335.1
+   * - T-C1
+     - svr
+     - top of 3f7dafd from its floorplan on F-2's lane (a copy of F-2's build); sign-off slack and electrical checks only: both pass
+     - +37.0
+     - (one figure for both clocks)
+     - 0
+     - +14.3 (func), +14.3 (shift)
+     - 0
+     - -
+     - -
+   * - L-S17
+     - svr_lane
+     - make signoff, clean checkout 3f7dafd (F-3): SIGNOFF OPEN, goals only (power 6.094 mW)
+     - +33.8
+     - (one figure for both clocks)
+     - 0
+     - +15.2 (func), +15.2 (shift)
+     - 0
+     - 0
+     - 3,332.9
+   * - T-S13
+     - svr
+     - make signoff, clean checkout 3f7dafd (F-3): SIGNOFF OPEN, levels and goals (power 93.385 mW, top 31.445 mW); every other check passed
+     - +53.9
+     - (one figure for both clocks)
+     - 0
+     - +14.2 (func), +14.2 (shift)
+     - 0
+     - 0 judged
+     - 9,446.9
 
 T-5, T-8, T-9, T-11 and T-12 are in the top closure record; their figures were not kept for this table in full. The
 records also hold the hand-off timing runs (H-1, H-2), the timing-model runs M-1, M-2 and M-3, the drop runs

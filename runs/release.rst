@@ -263,5 +263,25 @@ Release 2.0's sources were run twice in this way on 24 and 25 December 2026:
        levels and goals checks again with it: 93.067 mW, levels open, both power goals open. The record of
        ``runs/signoff.csv`` holds L-S16's lane rows and T-S12's top rows with that run's power figures.
 
-The release list keeps 1.2 as the current release. F-1 and F-2 are not one ``make signoff`` of one commit: the lane
-of commit 2d80ac5 was not signed off from a clean checkout, though its layout equals F-1's.
+F-1 and F-2 are not one ``make signoff`` of one commit: the lane of commit 2d80ac5 was not signed off from a clean
+checkout, though its layout equals F-1's. F-3, on 25 December 2026, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - F-3: ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`` on a clean checkout of 3f7dafd,
+       empty build folder (2 h 16 min)
+     - Lane (L-S17): SIGNOFF OPEN, 26 checks passed, open only the goals (``power_mw`` 6.0942 against 5.70).
+       Top (T-S13): SIGNOFF OPEN, 27 checks passed, open the goals (``power_mw`` 93.385 against 86.4,
+       ``top_power_mw`` 31.445 against 28.8) and the levels item (the lane is open). Every later step of ``make
+       signoff`` passed (make's status 0).
+   * - Routed DEFs and GDS of F-3, MD5
+     - lane DEF cc7d055bc749960fc32b239a465bc039, lane GDS 8a95d8d25a31b1ea54ea09f3ca32c9d8, top DEF
+       659e1d93810c56d12f33a08d2fbbc1b2, top GDS 6fc7418b0f1d27b1543a63fc766fdc79
+   * - Record
+     - ``runs/signoff.csv`` as F-3 wrote it, committed with these notes; that commit is the one that the release
+       runs below compare with
+
+The release list keeps 1.2 as the current release.
