@@ -46,12 +46,13 @@ global_connect
 check_placement
 
 # SUMMARY
-extract_parasitics {*}$extract
+# The worst setup and hold of each scene over all path groups, on the final wires. Runs F-1 to F-3 printed the
+# first group's path alone (F-2: +65.6 ps of functional hold at FF, where sign-off read +11.7 ps).
+extract_parasitics {*}$extract -for_timing
 
 foreach scene {func_SS func_TT func_FF shift_SS shift_TT shift_FF} {
-  set worst [find_timing_paths -path_delay min -scenes $scene -group_path_count 1]
-  set late [find_timing_paths -path_delay max -scenes $scene -group_path_count 1]
-  puts [format "eco %s setup %.1f ps hold %.1f ps" $scene [get_property [lindex $late 0] slack] \
-    [get_property [lindex $worst 0] slack]]
+  set hold [lmap path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1] { get_property $path slack }]
+  set setup [lmap path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1] { get_property $path slack }]
+  puts [format "eco %s setup %.1f ps hold %.1f ps" $scene [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
 }
 write_db $::env(ECO_OUT)
