@@ -992,8 +992,40 @@ of 5.91), the same three spacings read (``make supply-spacing`` on C-8's layout,
      - I-10
 
 With the tap banks gated the 43.2 um spacing leaves 0.97% of the top's 2.2% at VDD, where release 1.1's layout
-left 0.09%; the need for sites at most 43.2 um apart stands until 2.0 is delivered. The spacings were not run
-again on F-2's layout, whose drop with every site is 1.16% (VDD) against C-8's 0.91%.
+left 0.09%. On F-3's layout, the last 2.0 candidate (31.45 mW in the top's own cells), the same three spacings read
+(``make supply-spacing`` after F-3's ``make signoff``, in its work tree, runs I-11 to I-13; the routed DEFs and
+GDS of both levels were equal by MD5 before and after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site spacing along each strap (um)
+     - Sites, VDD + VSS
+     - Drop VDD
+     - Drop VSS
+     - Within 2.2%
+     - Run
+   * - 10.8, as signed off
+     - 759 + 782
+     - 1.02% (7.1 mV)
+     - 0.74% (5.2 mV)
+     - yes
+     - I-11
+   * - 21.6
+     - 396 + 408
+     - 1.09% (7.6 mV)
+     - 0.75% (5.2 mV)
+     - yes
+     - I-12
+   * - 43.2
+     - 198 + 204
+     - 1.33% (9.3 mV)
+     - 0.84% (5.9 mV)
+     - yes, 0.87% in hand
+     - I-13
+
+The need for sites at most 43.2 um apart stands until 2.0 is delivered; at 2.0's power that spacing leaves 0.87%
+of the 2.2% at VDD. The lane's own drop at F-3 is 0.29% (VDD) and 0.35% (VSS) against its 0.8%.
 
 Tap sets and quadrant after reset
 ---------------------------------

@@ -281,7 +281,17 @@ checkout, though its layout equals F-1's. F-3, on 25 December 2026, is:
      - lane DEF cc7d055bc749960fc32b239a465bc039, lane GDS 8a95d8d25a31b1ea54ea09f3ca32c9d8, top DEF
        659e1d93810c56d12f33a08d2fbbc1b2, top GDS 6fc7418b0f1d27b1543a63fc766fdc79
    * - Record
-     - ``runs/signoff.csv`` as F-3 wrote it, committed with these notes; that commit is the one that the release
-       runs below compare with
+     - ``runs/signoff.csv`` as F-3 wrote it, committed in 5c1b160, the commit that the release runs below compared
+       with (F-3's work tree checked out at 5c1b160, whose build inputs equal 3f7dafd's)
+   * - R-L6: ``signoff run signoff/svr_lane.toml --release`` on F-3's lane (``make release-runs``' command, its own
+       folder)
+     - SIGNOFF FAIL on the goals alone (``power_mw`` 6.0942 against 5.70): 27 checks passed, the record among them
+       (18 of 18 figures as recorded)
+   * - R-T4: ``signoff run signoff/svr.toml --release`` on F-3's top
+     - SIGNOFF FAIL on the goals (``power_mw`` 93.385 against 86.4, ``top_power_mw`` 31.445 against 28.8) and the
+       levels item (the lane's run is open): 28 checks passed, the record (21 of 21) and DRC among them
+   * - Drop against supply site spacing on F-3's layout (I-11 to I-13)
+     - 1.02%, 1.09% and 1.33% at VDD for 10.8, 21.6 and 43.2 um, all within 2.2% (integration notes)
 
-The release list keeps 1.2 as the current release.
+A release allows nothing open, so 2.0 cannot be released while its power goals stand open. The release list keeps
+1.2 as the current release.
