@@ -254,7 +254,7 @@ sign-off gives 46.5 ps.
 Release 2.0 candidate (lane of F-1, top of F-2). Lane: 22 endpoints, none differing by more than 10 ps. Top: 21
 endpoints, none differing by more than 10 ps (``make extraction-compare`` on F-2's build).
 
-Release 2.0 candidate (F-3). Lane: 22 endpoints, none differing by more than 10 ps. Top: 21 endpoints, one differs
+Release 2.0 (F-3). Lane: 22 endpoints, none differing by more than 10 ps. Top: 21 endpoints, one differs
 by more than 10 ps, ``u_channelizer.g_component[1].u_pfb.branch_i[7][10]`` (flow +56.6 ps, sign-off +67.8 ps,
 change +11.2 ps): the same path in both, a chain of full adders from ``u_pfb.history_i[1][2][2]`` that ends in two
 hold buffers (HB2xp67, HB1xp67). By part the change is +11.8 ps in the data path's cells, -2.5 ps in the launch
@@ -263,3 +263,19 @@ clock and +1.3 ps in the capture clock; the flow gives the data nets' wires 20.5
 and the two hold buffers on their longer wires take 4.5 ps of the change. It is the same cause as C-8's four: the
 flow's extraction carries more load (124.9 against 115.2 pF over the whole top), and the flow's figure is the safe
 one (``make extraction-compare`` on F-3's build).
+
+Release 2.0: what was left as it is
+-----------------------------------
+
+These were seen in F-3 and not changed, because none of them moves a figure that sign-off or the project's checks
+judge:
+
+* The top's ``6_final.timing.txt``, the flow's stage summary, reports each clock's first path group. For clk_core
+  that is the reset input's max-delay group (+244.7 ps in F-3), not the worst setup, which the sign-off and the
+  ECO's rounds read over all groups.
+* The ECO's summary lines (``stages/eco.txt``) gave each scene's first path group in F-1 to F-3. Commit 51ee126,
+  after release 2.0, makes them give the worst over all groups on the final wires. The repair itself judged every
+  group in those runs too.
+* In the tap-bank clock-edge check's four-state runs, the bench's ``lanes`` argument set reports a change of
+  ``fec_data`` on a stopped lane, as with release 1.2's ungated bank. The sign-off's two-state bench passes that
+  set.

@@ -472,3 +472,16 @@ its write three times); the bank's write
 enable is combinational from lane k's ``tap_snap_valid`` and the core-reset flops, so the write gate's enable is a
 lane-port and clk_core to clk_half path and is timed to the gate; and the lane SDC finds the clk_half gate by
 ``*half*/GCLK``, so new gates are named so that the query still finds one pin.
+
+Outcome after the release 2.0 runs:
+
+* DR-37: the last 1.5 mW of a bank was not wclk counted at clk_core's rate (that would be 1.428 mW). It is the
+  limits' ``[power] macro_mw`` adder, which the sign-off command adds to every tap bank in ``power_mw`` as well as
+  in the drop analysis. After gating, a bank's own Liberty figure is 0.148 mW on the workload (run T-S13), well
+  within its 1.5 mW bound, and it counts 1.648 mW in the sign-off total. The block goal's sum counts each bank at
+  1.5 mW, which is not the basis on which ``power_mw`` counts, so the power record gives the block figure on both
+  bases. The goal is not changed.
+* The power goals of the lane, the top's own cells and the block were missed after nine measured attempts (lane
+  6.09 against 5.70 mW, top 31.45 against 28.8 mW, block 93.39 against 86.4 mW in F-3). The remaining power is in
+  datapath flops that load every cycle. The goals stay listed as misses, and release 2.0 is released without
+  SIGNOFF PASS.

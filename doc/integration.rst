@@ -7,7 +7,9 @@ clock, its own FEC decoder and its own AXI4-Lite master. These notes give what t
 the block. Behaviour at the ports and registers is defined in the interface specification, and the design and
 its budgets in the specification.
 
-We name the run behind every measured figure, as in the table of runs. Release 1.2 is the clean-checkout run C-7
+We name the run behind every measured figure, as in the table of runs. Release 2.0, the current release, is the
+clean-checkout run F-3 of ``make signoff`` (lane L-S17, top T-S13) and is not signed off (section Release 2.0
+below). Release 1.2 is the clean-checkout run C-7
 of ``make signoff``: it rebuilt release 1.1, in which the lane (``svr_lane``) is signed off in run L-S13 and the
 top in run T-S9, and applied the metal-only ECO of release 1.2 to both levels, signed off in runs E-L2 (lane) and
 E-T2 (top). Release 1.1 was the clean-checkout run C-5 (L-S11, T-S7). Both levels carry spare cells
@@ -15,6 +17,100 @@ E-T2 (top). Release 1.1 was the clean-checkout run C-5 (L-S11, T-S7). Both level
 1.1 that these notes give stand for 1.2 unless a row names a 1.2 run. Figures that these notes still take from
 release 1.0 name its runs (L-R2, L-S4, L-S5, T-13, T-S2). Figures of the top that rest on the lane's timing view (an
 abstract) or on the tap bank's only Liberty view, which is typical, are marked as estimates.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 5c1b160, whose build inputs are those of commit 3f7dafd that run F-3 built from a clean
+checkout. It is a power release of all layers for the same function as release 1.2. Its outline, every pin of
+both levels and the lane's LEF pins and size equal release 1.2's (``make footprint`` on F-3), so it is a drop-in
+for 1.2. The ports behave as in release 1.2, and ID still reads 0x5356_5202, so software cannot tell the two
+releases apart by the register file.
+
+Release 2.0 is not signed off. The sign-off command gives SIGNOFF OPEN at both levels, open only on the three power
+goals of this release and, at the top, on the levels item, which stays open while the lane's verdict is open.
+Every other check of the command and every project check passed on F-3, and the release runs R-L6 and R-T4 fail on
+those items alone (run record Clean-checkout sign-off and release).
+
+The hand-off set of release 2.0 is what ``make views`` wrote from F-3's routed layouts, checked by ``make
+views-check`` and timed by ``make handoff-timing`` (every port group within 2 ps of the sign-off SDC). The routed
+DEFs and GDS are these, by MD5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - View
+     - ``svr_lane``
+     - ``svr``
+   * - DEF
+     - cc7d055bc749960fc32b239a465bc039
+     - 659e1d93810c56d12f33a08d2fbbc1b2
+   * - GDS
+     - 8a95d8d25a31b1ea54ea09f3ca32c9d8
+     - 6fc7418b0f1d27b1543a63fc766fdc79
+
+Known open points of release 2.0, with their figures from F-3:
+
+* The lane draws 6.09 mW against its goal of 5.70 mW, the top's own cells 31.45 mW against 28.8 mW, and the block
+  93.39 mW against 86.4 mW (92.20 mW with each tap bank counted at 1.5 mW, the goal's basis). Section Power gives
+  the figures against release 1.2.
+* The scan output buffers are not ``dont_touch`` (only the data port buffers are), so repair and legalization can
+  move them. In F-3 the buffers of ``scan_out[0]`` and ``scan_out[2]`` stand 43.7 and 44.9 um (x plus y) from their
+  pins and that of ``scan_out[3]`` 18.8 um, and the shift models carry those port wires as 4.52, 4.49 and 1.39 fF of
+  pin capacitance, where the other five scan outputs have at most 0.22 fF. In run F-2 it was ``scan_out[2]`` and
+  ``scan_out[4]``, 39 to 44 um away, at a cost of about 5 ps on those outputs. Every limit is met with it: scan
+  shift has +15.0 ps of hold at FF in flat timing, and ``scan_out[2]`` has the top's worst functional setup at FF
+  in flat timing, +219.8 ps.
+* Every figure at the tap banks' pins rests on the kit's typical view, as in release 1.2.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` collects the views of each level from its routed database into ``build/views/svr_lane`` and
+``build/views/svr``, and ``make views-check`` checks that every file is there, is not empty and names its level,
+and that every timing model times the scan ports of its mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - View
+     - Files
+     - Source
+   * - GDS
+     - ``NAME.gds``
+     - The flow's final GDS. The top's holds the lane's layout, merged in from the lane's GDS, and the check
+       requires the lane cell in it to hold shapes.
+   * - LEF
+     - ``NAME.lef``
+     - The lane's is the abstract that the top was built with. The top's is written from its routed DEF
+       (``flow/views/top_abstract.tcl``): M1 to M7 are blocked over the whole outline, the signal pins stand on
+       their edges on M4 and M5, and VDD and VSS are pins on the M8 and M9 straps.
+   * - Liberty
+     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``; the top's ``svr_shift_SS.lib``, ``svr_shift_TT.lib``,
+       ``svr_shift_FF.lib``
+     - Written from the extracted layout, one corner and mode a session, from the mode's SDC without its driving
+       cell. The top reads the lanes' views of the same corner and the tap bank's typical view. The shift models
+       time the scan ports on scan_clk (section Timing models).
+   * - Netlist
+     - ``NAME.v``
+     - The routed netlist. The top's instantiates ``svr_lane``, whose netlist is the lane's own.
+   * - DEF
+     - ``NAME.def``
+     - The routed DEF.
+   * - SPEF
+     - ``NAME.spef``
+     - The flow's extraction. ASAP7's extraction rules hold a single model, so the same file serves SS, TT and
+       FF, and its name carries no corner.
+   * - SDC
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - Plain SDC of both modes, written from the routed layout by ``flow/views/handoff_sdc.tcl``. Each port
+       budget counts from the clock pin of the register nearest the mean clock arrival at SS, TT and FF
+       (section Constraints).
+
+The kit has no layout of the tap-bank macro (``fakeregfile_64x64``). The top's GDS holds an empty cell of that
+name at each of its eight places, and the integrator must take its layout from the memory's supplier.
 
 Release 1.2
 -----------
@@ -121,8 +217,8 @@ Outline and pins
   the block, because it uses every layer over its whole outline.
 * We have built and checked the block in R0 only.
 * The hand-off views (GDS, LEF, Liberty at SS, TT and FF with the top's shift models, netlist, DEF, SPEF and the
-  plain SDC of both modes) are listed in the README (section Hand-off views). The kit has no layout of the tap-bank macro. The GDS holds an
-  empty cell in its place, and its layout must come from the memory's supplier.
+  plain SDC of both modes) are listed in section Hand-off views above. The kit has no layout of the tap-bank
+  macro. The GDS holds an empty cell in its place, and its layout must come from the memory's supplier.
 
 Signal pins stand on the die edge. The positions below are the spans of pin centres along each edge in T-13,
 measured from the south-west corner.
@@ -854,11 +950,11 @@ run L-S4, 63.10 mW for eight lanes from T-S2), which came from earlier runs.
 The worst drop of both rails lies in the hub, at tap bank 5 (x = 212.0, y = 147.0 um). Note that the kit's typical
 view puts each tap bank at 5.91 mW on the workload, about four times the 1.5 mW that the IR budget counts.
 
-Release 2.0 candidate: power before and after
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 2.0: power before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0, the power release, is not yet delivered; the figures below are those of its last run, F-3 (one
-``make signoff`` of commit 3f7dafd, runs L-S17 and T-S13), on the same workload, mode, corner
+The figures of release 2.0 below are those of run F-3 (one ``make signoff`` of commit 3f7dafd, runs L-S17 and
+T-S13), on the same workload, mode, corner
 and method as release 1.2's. The outline, every pin of both levels and the lane's LEF pins and size equal release
 1.2's (``make footprint``), so the supply straps and sites above are unchanged. Each tap bank's two clocks are
 gated, the register file, tap control, gather and the lane's register unit have clock gates, the trees use smaller
@@ -871,7 +967,7 @@ P-9).
 
    * - Figure
      - Release 1.2
-     - 2.0 candidate
+     - Release 2.0
      - Goal of 2.0
      - Runs
    * - Power of one lane
@@ -897,6 +993,11 @@ P-9).
    * - Whole block, each lane by its own run
      - 129.99 mW
      - 93.39 mW
+     - 86.4 mW
+     - E-T2, T-S13
+   * - Whole block with each tap bank at 1.5 mW, the goal's basis
+     - 94.69 mW
+     - 92.20 mW
      - 86.4 mW
      - E-T2, T-S13
    * - Static IR drop in a lane, VDD and VSS
@@ -992,7 +1093,7 @@ of 5.91), the same three spacings read (``make supply-spacing`` on C-8's layout,
      - I-10
 
 With the tap banks gated the 43.2 um spacing leaves 0.97% of the top's 2.2% at VDD, where release 1.1's layout
-left 0.09%. On F-3's layout, the last 2.0 candidate (31.45 mW in the top's own cells), the same three spacings read
+left 0.09%. On F-3's layout, release 2.0 (31.45 mW in the top's own cells), the same three spacings read
 (``make supply-spacing`` after F-3's ``make signoff``, in its work tree, runs I-11 to I-13; the routed DEFs and
 GDS of both levels were equal by MD5 before and after):
 
@@ -1024,8 +1125,8 @@ GDS of both levels were equal by MD5 before and after):
      - yes, 0.87% in hand
      - I-13
 
-The need for sites at most 43.2 um apart stands until 2.0 is delivered; at 2.0's power that spacing leaves 0.87%
-of the 2.2% at VDD. The lane's own drop at F-3 is 0.29% (VDD) and 0.35% (VSS) against its 0.8%.
+With release 2.0 the block needs its sites at most 43.2 um apart, the same as release 1.2, and that spacing leaves
+0.87% of the 2.2% at VDD. The lane's own drop at F-3 is 0.29% (VDD) and 0.35% (VSS) against its 0.8%.
 
 Tap sets and quadrant after reset
 ---------------------------------
