@@ -7,12 +7,18 @@
 #   1.2 (1a89d95): the 1.1 layouts of both levels and the metal-only ECO of both, through the ECO'd routed DEFs;
 #   the 1.1 top comes before the top's ECO, since the ECO'd lane's views are compared with the 1.1 lane's.
 #   Recorded for C-7: 1.1 lane 9526d4554f2a6bedcfeac498b1d4b3fa, 1.1 top bde928951a2eb9a11bc0126e56039415.
+#   2.0 (5c1b160): both levels through the top's routed ECO, with 4 threads as in run F-3. Recorded for F-3: lane
+#   cc7d055bc749960fc32b239a465bc039, top 659e1d93810c56d12f33a08d2fbbc1b2.
 RELEASE ?= 1a89d95
 RELEASE_DIR = $(BUILD_DIR)/release/$(RELEASE)
 RELEASE_TARGETS_1a89d95 := svr_lane-eco1 svr-route svr-eco1
 RELEASE_DEFS_1a89d95 := svr_lane/stages/6_final.def=9526d4554f2a6bedcfeac498b1d4b3fa \
   svr/stages/6_final.def=bde928951a2eb9a11bc0126e56039415
 RELEASE_OUTPUTS_1a89d95 := eco1/svr_lane/stages/6_final.def eco1/svr/stages/6_final.def
+RELEASE_TARGETS_5c1b160 := svr_lane-route svr-route
+RELEASE_DEFS_5c1b160 := svr_lane/stages/6_final.def=cc7d055bc749960fc32b239a465bc039 \
+  svr/stages/6_final.def=659e1d93810c56d12f33a08d2fbbc1b2
+RELEASE_OUTPUTS_5c1b160 := svr_lane/stages/6_final.gds svr/stages/6_final.gds
 
 .PHONY: release-build
 release-build:

@@ -34,7 +34,8 @@ those items alone (run record Clean-checkout sign-off and release).
 
 The hand-off set of release 2.0 is what ``make views`` wrote from F-3's routed layouts, checked by ``make
 views-check`` and timed by ``make handoff-timing`` (every port group within 2 ps of the sign-off SDC). The routed
-DEFs and GDS are these, by MD5:
+DEFs and GDS are these, by MD5. A rebuild of the release (``make release-build RELEASE=5c1b160``, run B-2) gives the
+same DEFs, and GDS files that differ only in the dates of their headers:
 
 .. list-table::
    :header-rows: 1

@@ -505,8 +505,8 @@ A dash means the stage was not reached or the figure does not apply.
 
 T-5, T-8, T-9, T-11 and T-12 are in the top closure record; their figures were not kept for this table in full. The
 records also hold the hand-off timing runs (H-1, H-2), the timing-model runs M-1, M-2 and M-3, the drop runs
-against supply site spacing (I-2 to I-13), the release runs (R-L1 to R-L6, R-T1 to R-T4), the rebuild D-1 and the
-ECO's development runs (E-L0, E-T0).
+against supply site spacing (I-2 to I-13), the release runs (R-L1 to R-L6, R-T1 to R-T4), the release builds B-1
+and B-2, the rebuild D-1 and the ECO's development runs (E-L0, E-T0).
 
 Records of the runs above:
 
@@ -528,3 +528,4 @@ Records of the runs above:
    timing_models_eco1
    supply_spacing
    eco1
+   power

@@ -4,9 +4,12 @@ Clean-checkout sign-off and release
 Releases
 --------
 
-Each release is the commit from whose clean checkout one ``make signoff`` gave SIGNOFF PASS at both levels, and on
-whose layouts ``signoff run signoff/NAME.toml --release`` passed. The commits after it change only documents and
-the record of sign-off figures (``runs/signoff.csv``), which no build step reads.
+Releases 1.0 to 1.2 are each the commit from whose clean checkout one ``make signoff`` gave SIGNOFF PASS at both
+levels, and on whose layouts ``signoff run signoff/NAME.toml --release`` passed. Release 2.0 is the commit that
+holds the record of its clean-checkout run F-3, and it is released without sign-off, open only on its power goals
+(section Release 2.0). The commits after a release change only documents, the release list of ``release.mk`` and
+the record of sign-off figures (``runs/signoff.csv``), which no build step reads, unless a row below says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -27,10 +30,16 @@ the record of sign-off figures (``runs/signoff.csv``), which no build step reads
      - 1a89d95
      - C-7 (L-S13, T-S9, E-L2, E-T2), R-L4, R-T3
      - Metal-only ECO of 1.1: FEC bit labeling, SLVERR for read-only and write-only registers, ID 0x5356_5202
+   * - 2.0
+     - 5c1b160
+     - F-3 (L-S17, T-S13), R-L6, R-T4; not signed off
+     - Power recovery on all layers, a drop-in for 1.2: tap-bank clock gating, register clock gating, smaller tree
+       buffers, SLVT-to-LVT recovery in the lane, spare flops, routed ECOs at both levels
 
-Release 2.0 (power recovery) is not in the list: its sign-off runs give SIGNOFF OPEN at both levels, open only
-on the power goals of the project's configurations, and ``signoff run --release``, under which nothing may be
-open, fails on them (run R-L5 at the lane; section Release 2.0 below).
+Release 2.0's build inputs are those of commit 3f7dafd, which F-3 built. 5c1b160 adds F-3's record and
+documents only, and the release runs compared the layouts with that record. The later commit 51ee126 changes the
+ECO's summary lines (``tools/eco.tcl``), which is a build input, and no ``make signoff`` of it or of any later
+commit was made, so those commits are not release 2.0.
 
 The RTL was frozen from commit 37bac0b to release 1.2; release 2.0 opens it for power work, each change named in
 its commit. A clone holds no tags, so releases are named by commit alone.
@@ -237,10 +246,151 @@ flow, 8 jobs for the sign-off command) led to it:
 The record of E-T2's figures, which ``svr_eco1`` had not had before, was committed after the run in commit
 5ffc75c; R-T3 read it from the run's checkout before that commit, with the same content.
 
-Release 2.0 (not released)
---------------------------
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's sources were run twice in this way on 24 and 25 December 2026:
+The columns give release 1.2: ``svr_lane`` is the ECO'd lane (sign-off run E-L2, ``svr_lane_eco1``) and ``svr``
+the ECO'd top (E-T2, ``svr_eco1``); the project's checks ran on the same layouts in C-7. Slack is in ps at the
+corner named, with extracted parasitics, 5% OCV and the specification's uncertainties.
+"Sign-off" is the ``signoff`` command, and "check" is one of the project's own scripts (``make targets``,
+``make hold-report``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 22 22 14
+
+   * - Target
+     - Required
+     - svr_lane
+     - svr
+     - Met
+   * - Setup at SS, 1.0625 GHz
+     - 0 ps or more
+     - +89.1 (sign-off)
+     - +56.9 (sign-off); +36.8 flat (check)
+     - yes
+   * - Hold at SS, TT, FF, func
+     - 0 ps or more
+     - +8.3 at FF (sign-off)
+     - +13.8 at FF (sign-off); +8.6 flat (check)
+     - yes
+   * - Hold in scan shift
+     - 0 ps or more
+     - +8.0 at FF (sign-off)
+     - +9.9 at FF (sign-off); +8.6 flat (check)
+     - yes
+   * - Latency, west pins to east pins
+     - at most 32 cycles, fixed
+     - 24, spread 0 (bench)
+     -
+     - yes
+   * - Throughput
+     - 51 Gb/s
+     - 51.000 (bench)
+     -
+     - yes
+   * - Tap update after an error
+     - within 6 symbols
+     - 4 symbols (check on RTL)
+     -
+     - yes
+   * - clk_core insertion from the block pin
+     - at most 595 ps
+     - 171.9 (check)
+     - 395.5 (check, flat)
+     - yes
+   * - clk_half insertion from the block pin
+     - at most 714 ps
+     - 170.0 (check)
+     - 407.2 (check, flat)
+     - yes
+   * - Lane clock pin from the top's pin (specification's budget)
+     - at most 300 ps
+     -
+     - 209.0 to 235.8 (check)
+     - yes
+   * - Skew inside a partition
+     - at most 80 ps
+     - 8.0 (check)
+     - 8.0 in the worst lane (check, flat)
+     - yes
+   * - Skew through the hierarchy
+     - at most 100 ps
+     -
+     - 38.7 (check, flat)
+     - yes
+   * - Hold buffers, share of cell area
+     - under 8%
+     - 0.65% (257)
+     - 3.23% (4,502)
+     - yes
+   * - SLVT share of cells
+     - at most 35%
+     - 18.3%
+     - 6.4%
+     - yes
+   * - Outline
+     - lane 1.5:1 at 58%; top about 1.4:1, channels at most 12 um
+     - 91.53 x 61.02 um, 58.0% at the floorplan; 63.1% placed, 62.6% without the spares
+     - 365.90 x 261.31 um (1.400:1), channels 12 um
+     - yes
+   * - Routing layers
+     - lane M1 to M6; top M1 to M7, M8 and M9 power
+     - M1 to M6 (sign-off)
+     - M1 to M7 (sign-off)
+     - yes
+   * - Static IR drop
+     - 3% per rail (0.8% lane, 2.2% top)
+     - 0.25% VDD, 0.33% VSS (sign-off)
+     - 1.59% VDD, 1.39% VSS (sign-off)
+     - yes
+   * - Placed cells
+     - about 242,000
+     - 23,845 each, 243 of them spares
+     - 69,602 own, 684 of them spares; 260,362 in all
+     - +7.6%, an open item (the top's own logic synthesizes to more cells than planned)
+
+The top's worst setup path at SS is the new read-data logic of release 1.2 (``s_axi_rready`` to ``s_axi_rdata[1]``,
+behind 1,035 ps of input delay and the spare gates); release 1.1's worst was +75.8 ps (sign-off) and +66.6 ps
+(flat). The flat check reads the flow's parasitics and the sign-off command its own extraction; the 20 ps between
+them on this path was not traced further. Every other row is within 0.4 ps of release 1.1's, since the ECO moved no
+cell and left the clock tree as it was.
+
+Hold report of release 1.2 (``make hold-report``, which ``make signoff`` runs on the ECO'd layouts; worst hold
+slack in ps at SS / TT / FF, sign-off constraints, extracted wires; the top's rows rest on the lanes' timing views
+and the tap bank's typical view, so they are estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Path group
+     - svr_lane
+     - svr
+   * - clk_core to clk_half
+     - +28.1 / +17.6 / +11.7
+     - +77.1 / +47.3 / +33.2
+   * - clk_half to clk_core
+     - +60.4 / +40.2 / +28.4
+     - +490.9 / +490.6 / +488.6
+   * - Tap-bank (SRAM) pins, read address and data, write port
+     - no path: the lane holds no SRAM
+     - +88.5 / +44.9 / +19.3
+   * - Scan shift
+     - +25.1 / +13.5 / +7.4
+     - +26.7 / +17.4 / +14.0
+   * - Hold buffers, share of standard-cell area
+     - 257, 0.65%
+     - 4,502, 3.23%
+
+Each path counts in one group at most. ``doc/closure.rst`` says which paths each group holds, why the figures
+differ from the sign-off command's worst hold, and where each worst path ends.
+
+Release 2.0
+-----------
+
+Release 2.0 is released from run F-3 without sign-off. Its sources were first run twice in this way on 24 and
+25 December 2026:
 
 .. list-table::
    :header-rows: 1
@@ -293,5 +443,47 @@ checkout, though its layout equals F-1's. F-3, on 25 December 2026, is:
    * - Drop against supply site spacing on F-3's layout (I-11 to I-13)
      - 1.02%, 1.09% and 1.33% at VDD for 10.8, 21.6 and 43.2 um, all within 2.2% (integration notes)
 
-A release allows nothing open, so 2.0 cannot be released while its power goals stand open. The release list keeps
-1.2 as the current release.
+The release runs report these items as failed, and no others. R-L6::
+
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail power_mw: 6.0942 (at most 5.7) [open: 6.094 mW against 5.70 mW ...]
+   SIGNOFF FAIL svr_lane (not signed off): 27 passed; failed: goals; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
+
+R-T4::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail svr_lane: build/svr_lane/signoff/report.json says OPEN [open: listed at the block's level]
+   FAIL  goals        4 of 6 items passed, 0 s
+           fail power_mw: 93.385 (at most 86.4) [open: ...]
+           fail top_power_mw: 31.445 (at most 28.8) [open: ...]
+   SIGNOFF FAIL svr (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt,
+   faults
+
+The bracketed text of each item is its entry in ``tb/pending`` with the best figure and cause. The checks that
+passed in R-L6 are lock, placement, size, structure, design, lvs, crossings, equiv, grid, routing, electrical,
+parasitics, corners, slack, bench, rtl, coverage, exceptions, clocks, constrained, sdc, power, ir, drc, gatesim,
+mutants and record. R-T4 passed the same checks with macros in addition. A release run fails every item that is
+open, so ``signoff run --release`` cannot pass while a goal is listed as pending, and release 2.0 stands with
+those three goals and the levels item as its only open items. Release 1.2 is the last release that passed its
+release runs at every level.
+
+Building release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make release-build RELEASE=5c1b160`` builds both levels of release 2.0 through the top's routed ECO with that
+commit's own ``svr_lane-route`` and ``svr-route`` targets and 4 threads, as F-3 did, and compares the routed DEFs
+with F-3's checksums (``release.mk``).
+
+Run B-2 (``make release-build RELEASE=5c1b160 THREADS=4``, 25 December 2026, 13 minutes) gave both routed DEFs
+equal to F-3's::
+
+   release 5c1b160: svr_lane/stages/6_final.def cc7d055bc749960fc32b239a465bc039 equals the recorded checksum
+   release 5c1b160: svr/stages/6_final.def 659e1d93810c56d12f33a08d2fbbc1b2 equals the recorded checksum
+   release 5c1b160: svr_lane/stages/6_final.gds 01ac2873da021b9fb1869ea2137d1010
+   release 5c1b160: svr/stages/6_final.gds e3190908ecf8ac1bf58f18789c14a5c7
+
+The GDS files carry the date of their writing in the header of the library and of every structure, so their
+checksums differ from F-3's. Compared record by record with those dates left out, both equal F-3's (a copy with
+one byte changed elsewhere gave another digest). B-2 ran the flow steps only, not the sign-off command; the
+sign-off of these layouts is F-3's.
