@@ -351,8 +351,11 @@ the requirements, working each case through the documents' own figures.
        taps, so the load left no trace.
      - medium
      - The cut-off is stated: a load whose swap edge is at or before H3
-       completes, and a later one changes no tap.
-     - ``+test=cut_load``
+       completes, and a later one changes no tap. Both registered resets of
+       the lane cancel the swap also in the cycle of the swap itself.
+     - Lane port bench (``+test=ports``), steps "a swap at the edge that
+       registers the half reset completes" and "a swap at the edge after the
+       registered half reset is cancelled"
    * - DR-32
      - The bank contents after a half reset that cut a tap-bank write or a
        snapshot were not stated, so a testbench could not check them.
