@@ -1166,11 +1166,8 @@ Two limits of the design are listed misses and stand as they are in this release
   the about 20 dB that error-free 16QAM needs. The decisions are bit-exact to the model but not error-free. With
   subcarriers 1, 3, 5 and 7 on and the others off, they are error-free. These figures come from the model's
   crosstalk test (``model/tests/test_crosstalk.py``).
-* The block is built with two taps per path. At link delays of 2/8, 5/8, 6/8 and 7/8 of a symbol the best real
-  taps reach only 14.0 to 16.2 dB, so those delays cannot be equalized at all, where three taps per path reach
-  20.5 dB or more at every delay. From the identity preset the receiver is error-free only at 0 and 1/8 symbol,
-  and a preset with the main tap one lane sample older acquires at 3/8 and 4/8. These figures come from the
-  model's link-delay sweep (``model/tests/test_link_delay.py``). Covering every delay needs three taps per path,
-  about 300,000 placed cells against the requirement's 242,000, and that choice is the customer's.
+* The block is built with two taps per path, and the receiver is not error-free at every link delay. The
+  specification's Open items give the delays, the figures and what defines them, from the model's link-delay
+  sweep (``model/tests/test_link_delay.py``).
 
 The specification gives both limits in full (sections Crosstalk between subcarriers and Open items).

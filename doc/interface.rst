@@ -429,7 +429,9 @@ Lane alignment
 * Lane cycle 0 is the first clk_core cycle in which the lane's ``core_rst_n``
   port is high, which is the cycle from R2 to R3. The ``sc_data`` value in lane
   cycle m is sample m. It is built from converter words m - 18 to m - 10, so it
-  holds only words taken after the release from lane cycle 18 on.
+  holds only words taken after the release from lane cycle 18 on. Its newest
+  half-band output is centred on converter sample 10(m - 10) - 4, where sample
+  p of converter word i is converter sample 10i + p.
 * A symbol pairs the sample presented in a cycle with ``half_clk_en`` high
   (the even sample) with the sample of the next cycle (the odd sample). The
   even samples are samples 2, 4, 6 and so on.
@@ -487,7 +489,8 @@ The port is an AXI4-Lite slave on ``axi_clk`` with 16-bit byte addresses and
 
 * Each channel (AW, W, AR) has one holding register, and its READY is high
   whenever that register is empty and the half reset is not asserted. READY
-  does not wait for VALID.
+  does not wait for VALID. A holding register empties at the response
+  handshake of its transaction.
 * A write is complete when both AW and W are held, in either order and with
   any skew between them.
 * One transaction is executed at a time, up to its response handshake. A
@@ -622,7 +625,8 @@ Lane registers
      - RO
      - 0
      - [0] ``dec_valid`` (path filled since the last core reset), [1] snapshot
-       words being sent
+       in progress, from the edge H that copies the taps until word 7 is
+       launched at H + 8
    * - 3
      - PHASE
      - RO
@@ -694,11 +698,17 @@ busy bit k is high from P until the command has finished.
 * A load of set s into lane k, pushed at P into an empty queue with the lane
   idle, puts word w on the lane's load port in the clk_half cycle that ends at
   P + 4 + w. The lane swaps in the new taps at P + 12, and the symbol whose even
-  sample is captured at P + 12 is the first to use them. Busy ends after P + 12.
+  sample is captured at P + 12 is the first to use them. Busy falls at P + 12.
 * A snapshot of lane k into set s, pushed at P in the same conditions, raises
   ``tap_snap_req`` in the cycle that ends at P + 2. The lane copies the taps in
   use in the symbol period that ends at P + 2, and word w is written to bank
-  word 8s + w at edge P + 4 + w. Busy ends after P + 11.
+  word 8s + w at edge P + 4 + w. Busy falls at P + 11.
+
+A command that waits starts at the first edge at which its lane's engine is
+idle and no AXI access holds the bank, which is 12 edges after the start of a
+load of that lane and 11 after the start of a snapshot. It keeps the offsets
+above from its start edge, which is P + 1 for a command pushed into an empty
+queue with the lane idle.
 
 Lane transfer ports
 -------------------
@@ -751,6 +761,10 @@ waits while either of these holds:
 While an AXI access waits only for the second reason, a command for lane k at
 the head of the queue is not started, so the AXI access goes next. While it
 waits for the first, commands keep starting, so it ends.
+
+An access asks for the bank from S + 4 and its waiting cycles count from there,
+so a command that can start before S + 4 starts first. A high-half write
+writes the bank one edge before BVALID rises.
 
 The result is that operations on one set happen in the order in which their
 AXI transactions were executed, a TAP_COMMAND counting at its own execution:

@@ -287,8 +287,10 @@ sign on every second output. ``pfb`` takes that into account by reversing the
 difference of the radix-2 pass on alternate cycles. ``dft10`` then computes the
 eight used bins with two five-point Winograd transforms. Their constants, in
 units of 2^-6 of four times the value, are 143 for (cos u - cos 2u)/2, 243 for
-sin u and 150 for sin 2u (u = 72 degrees), within 0.3% of the exact values.
-Each bin saturates to +-255.
+sin u and 150 for sin 2u (u = 72 degrees), the nearest integers to the exact
+values, within 0.32%. Each rail's bins b and 10 - b share one rounded imaginary
+part, rounded half up in bins 1, 2, 6 and 7, and bins 9, 8, 4 and 3 take its
+negation. Each bin saturates to +-255.
 
 Word widths
 ~~~~~~~~~~~
@@ -316,7 +318,7 @@ overflow, the stage saturates.
      - 8
    * - Mix, saturating
      - 1
-     - 127
+     - 128
      - 8
    * - Half-band pre-added pairs
      - 2
@@ -564,10 +566,10 @@ Slicer and quadrant
 ~~~~~~~~~~~~~~~~~~~
 
 ``slicer`` decides each derotated output on the levels +-A and +-3A with
-A = 32 input LSB (thresholds 0 and +-256 in z units) and forms the error. The
-error is taken in the FIR's own frame. The decision is turned by the
-derotator's phase and the FIR output subtracted, so the LMS needs no separate
-back-rotation.
+A = 32 input LSB (thresholds 0 and +-256 in z units, and a value on a threshold
+takes the higher level) and forms the error. The error is taken in the FIR's
+own frame. The decision is turned by the derotator's phase and the FIR output
+subtracted, so the LMS needs no separate back-rotation.
 
 16QAM is unchanged by a turn of 90 degrees, so the derotator can settle in any
 of four quadrants with the same error. The quadrant setting q of each lane
@@ -896,7 +898,9 @@ Core reset alone
   returns.
 * ``tap_ctrl`` clears its command queue and its eight load and snapshot
   engines, and sets the refused bit of every lane that had a command queued or
-  running. An AXI tap-bank access that is in progress, or that arrives while
+  running at the first clk_half edge that samples ``core_reset_active`` high, a
+  command whose last edge (the swap of a load or the bank write of snapshot
+  word 7) is that edge included. An AXI tap-bank access that is in progress, or that arrives while
   ``core_reset_active`` is high, ends with SLVERR.
 * The register file keeps its contents (LANE_ENABLE, TAP_STATUS, the staging
   register and every lane register), the tap banks keep theirs, and the AXI
@@ -1311,7 +1315,10 @@ Open items
   the symbol rate.
 * The receiver is not error-free at every link delay. A model test sweeps the
   delay of the case with subcarriers 1, 3, 5 and 7 over one symbol in steps of
-  1/8 (our own delay reference, from the identity preset). At T = 2 it is
+  1/8, from the identity preset (delay 0 puts each symbol's centre on the
+  sample that the identity preset's main tap reads, and error-free means no
+  wrong decision after convergence, over the second half of a 6,000-cycle
+  run). At T = 2 it is
   error-free at 0 and 1/8 symbol only, and at T = 3 also at 7/8. From 1/4 to
   3/4 symbol it fails at every T from 2 to 4, because the main tap of the
   identity preset samples near the symbol transition and the decision-directed
