@@ -3,21 +3,21 @@ svr,bench_latency_cycles,24
 svr,bench_throughput_gbps,51
 svr,bench_workload_end_ns,6078.5
 svr,bench_workload_start_ns,466
-svr,cell_area_um2,9446.94
+svr,cell_area_um2,9512.06
 svr,core_area_um2,94184.2
 svr,die_area_um2,95615.1
 svr,excepted_endpoints,8
 svr,exceptions,12
-svr,hold_slack_ns,0.014233
+svr,hold_slack_ns,0.013877
 svr,latency_spread_cycles,0
 svr,max_delays_ns,0.47
 svr,period_ns,0.941176
-svr,power_mw,93.3854
-svr,setup_slack_ns,0.053856
-svr,synth_cells,44465
-svr,timed_endpoints,45890
-svr,top_power_mw,31.4452
-svr,wire_length_um,664371
+svr,power_mw,92.9795
+svr,setup_slack_ns,0.050763
+svr,synth_cells,44298
+svr,timed_endpoints,45894
+svr,top_power_mw,31.5507
+svr,wire_length_um,660703
 svr_eco1,bench_latency_cycles,24
 svr_eco1,bench_throughput_gbps,51
 svr_eco1,bench_workload_end_ns,6078.5
@@ -40,18 +40,18 @@ svr_lane,bench_latency_cycles,24
 svr_lane,bench_throughput_gbps,51
 svr_lane,bench_workload_end_ns,6078.5
 svr_lane,bench_workload_start_ns,466
-svr_lane,cell_area_um2,3332.94
+svr_lane,cell_area_um2,3415.29
 svr_lane,core_area_um2,5260.32
 svr_lane,die_area_um2,5585.16
 svr_lane,excepted_endpoints,1
 svr_lane,exceptions,2
-svr_lane,hold_slack_ns,0.015165
+svr_lane,hold_slack_ns,0.01533
 svr_lane,period_ns,0.941176
-svr_lane,power_mw,6.09418
-svr_lane,setup_slack_ns,0.0338
-svr_lane,synth_cells,21160
+svr_lane,power_mw,6.03026
+svr_lane,setup_slack_ns,0.038294
+svr_lane,synth_cells,21335
 svr_lane,timed_endpoints,10659
-svr_lane,wire_length_um,128703
+svr_lane,wire_length_um,128599
 svr_lane_eco1,bench_latency_cycles,24
 svr_lane_eco1,bench_throughput_gbps,51
 svr_lane_eco1,bench_workload_end_ns,6078.5
