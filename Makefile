@@ -7,6 +7,7 @@ include tools/views.mk
 include tools/handoff.mk
 include tools/scan.mk
 include tools/fourstate.mk
+include tools/lane_bench.mk
 include checks/checks.mk
 include tools/checks.mk
 include checks/models.mk
