@@ -106,9 +106,13 @@ registers and Lane transfer ports):
   other data, then load words sent during a core reset, which must not be taken
 * a monitor that checks ``lreg_ack`` after every clk_half edge, and that ``tap_snap_valid`` is high only in the
   eight cycles of a requested snapshot
+* a load whose word 7 is taken at the edge that registers a half reset, so that its swap falls at the edge after
+  it: with the reset one cycle earlier the swap completes (step "a swap at the edge that registers the half reset
+  completes"), and with it at that edge the swap is cancelled (step "a swap at the edge after the registered half
+  reset is cancelled")
 
 Taps are read back by snapshots with the LMS stopped (lms_enable 0, ``sc_data`` zero). The run, ``+test=ports``,
-covers under 300 clk_half cycles and takes 0.03 s.
+covers under 400 clk_half cycles.
 
 Runs of the lane bench on hand-mutated copies of the RTL, three seeds each:
 
@@ -140,12 +144,23 @@ Runs of the lane bench on hand-mutated copies of the RTL, three seeds each:
      - fail, ``lane register 0 read 0x00000031, expected 0x00000003``
      - not run
 
-The last two mutants check the bench's own reset steps. The lane bench also passed on the lane's synthesized and
-final netlists of a build of the present RTL, from three random starts and from all ones.
+The last two mutants check the bench's own reset steps. The lane bench, before its two swap steps were added, also
+passed on the lane's synthesized and final netlists of a build of release 2.0's RTL, from three random starts and
+from all ones.
+
+``make lane-bench-sizes`` runs the lane bench in the simulator at TAPS_PER_PATH = 2, 3 and 4; the sign-off command
+runs it at the package's value, 2. With the swap cancelled by both registered resets in the swap's own cycle it
+passes at 2 and 3. At 4 it fails with one error, a listed miss of the locked bench: the step "load words during a
+core reset are not taken" checks, after the reset, a load of word 7 alone against the set held before the reset
+in every word. At 2 and 3 taps per path word 7 carries no tap, but at 4 it carries tap 35, which the lane takes
+from that word as the interface specification says (section Lane transfer ports, load port), so snapshot word 7
+differs from the bench's expectation. On the lane's RTL before the swap mend (``LANE_BENCH_RTL`` at a copy of it)
+the target fails at 2, 3 and 4 with 4, 6 and 8 errors in the step "a swap at the edge after the registered half
+reset is cancelled", and at 4 also with the one above.
 
 The sign-off command takes a second bench of a design as ``[[extra_bench]]`` in its configuration. Such a bench
 counts for coverage and mutants but not at a release, where the design's own bench binds. The lane's
-configuration does not name the lane bench. We ran it from a copy of that configuration which adds::
+configuration names the lane bench; the runs below were made from a copy of the configuration that added::
 
    [[extra_bench]]
    top = "svr_lane_tb"
