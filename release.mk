@@ -9,6 +9,8 @@
 #   Recorded for C-7: 1.1 lane 9526d4554f2a6bedcfeac498b1d4b3fa, 1.1 top bde928951a2eb9a11bc0126e56039415.
 #   2.0 (5c1b160): both levels through the top's routed ECO, with 4 threads as in run F-3. Recorded for F-3: lane
 #   cc7d055bc749960fc32b239a465bc039, top 659e1d93810c56d12f33a08d2fbbc1b2.
+#   2.1 (1d62e57): both levels through the top's routed ECO, with 4 threads as in run F-4. Recorded for F-4: lane
+#   0a20eb0a3e31de481515453ecfc4db18, top 440494287eb67c9d361b1d3aacaf07ce.
 RELEASE ?= 1a89d95
 RELEASE_DIR = $(BUILD_DIR)/release/$(RELEASE)
 RELEASE_TARGETS_1a89d95 := svr_lane-eco1 svr-route svr-eco1
@@ -19,6 +21,10 @@ RELEASE_TARGETS_5c1b160 := svr_lane-route svr-route
 RELEASE_DEFS_5c1b160 := svr_lane/stages/6_final.def=cc7d055bc749960fc32b239a465bc039 \
   svr/stages/6_final.def=659e1d93810c56d12f33a08d2fbbc1b2
 RELEASE_OUTPUTS_5c1b160 := svr_lane/stages/6_final.gds svr/stages/6_final.gds
+RELEASE_TARGETS_1d62e57 := svr_lane-route svr-route
+RELEASE_DEFS_1d62e57 := svr_lane/stages/6_final.def=0a20eb0a3e31de481515453ecfc4db18 \
+  svr/stages/6_final.def=440494287eb67c9d361b1d3aacaf07ce
+RELEASE_OUTPUTS_1d62e57 := svr_lane/stages/6_final.gds svr/stages/6_final.gds
 
 .PHONY: release-build
 release-build:
