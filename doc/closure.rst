@@ -194,6 +194,14 @@ setup (now a lane's FIR path) and +15.0 ps of hold at FF. One cluster was added 
 register of the register file, tap control and gather has a spare flop of each domain within 20 um. A trial of the
 same commit's top on F-2's lane (run T-C1, the sign-off's slack and electrical checks) had read +37.0 and +14.3 ps.
 
+Run F-4 (one ``make signoff`` of commit 9e5982f from a clean checkout, release 2.1) laid out both levels anew from
+the RTL with the lane's swap mend and the same flow. The lane's ECO read +9.4 ps of hold before repair and put
+553 hold buffers in; sign-off read +38.3 ps of setup and +15.3 ps of hold at FF in both modes (L-S18). The top's
+routed setup was +43.3 ps before its ECO, so the ECO again repaired hold alone (4,007 buffers, -34.3 ps before,
++15.0 after); sign-off read +50.8 ps of setup at SS and +13.9 ps of hold at FF in both modes (T-S14), and the flat
+check +33.5 ps of setup (a lane's FIR path) and +15.0 ps of hold at FF. Every register of the register file, tap
+control and gather has a spare flop of each domain within 17.5 um.
+
 Parasitics against the sign-off's extraction
 --------------------------------------------
 
@@ -263,6 +271,14 @@ clock and +1.3 ps in the capture clock; the flow gives the data nets' wires 20.5
 and the two hold buffers on their longer wires take 4.5 ps of the change. It is the same cause as C-8's four: the
 flow's extraction carries more load (124.9 against 115.2 pF over the whole top), and the flow's figure is the safe
 one (``make extraction-compare`` on F-3's build).
+
+Release 2.1 (F-4). Lane: 22 endpoints, none differing by more than 10 ps. Top: 23 endpoints, two differ by more
+than 10 ps, ``u_channelizer.g_component[0].u_hb_r2c.half_band_data[17]`` (flow +52.4 ps, sign-off +62.4 ps,
+change +10.0 ps) and ``u_channelizer.g_component[2].u_pfb.branch_i[4][9]`` (flow +56.4 ps, sign-off +68.4 ps,
+change +12.0 ps), each the same path in both. By part the change is +10.3 and +10.2 ps in the data path's cells
+(and +1.4 ps in the launch clock of the second). It is the same cause again: over the whole top the flow gives
+the wires 124.8 pF (45.3 of it coupling) and the sign-off 115.1 pF (65.4 coupling), with resistance within 1.6%,
+and the flow's figure is the safe one (``make extraction-compare`` on F-4's build).
 
 Release 2.0: what was left as it is
 -----------------------------------

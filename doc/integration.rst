@@ -7,9 +7,9 @@ clock, its own FEC decoder and its own AXI4-Lite master. These notes give what t
 the block. Behaviour at the ports and registers is defined in the interface specification, and the design and
 its budgets in the specification.
 
-We name the run behind every measured figure, as in the table of runs. Release 2.0, the current release, is the
-clean-checkout run F-3 of ``make signoff`` (lane L-S17, top T-S13) and is not signed off (section Release 2.0
-below). Release 1.2 is the clean-checkout run C-7
+We name the run behind every measured figure, as in the table of runs. Release 2.1, the current release, is the
+clean-checkout run F-4 of ``make signoff`` (lane L-S18, top T-S14) and is not signed off (section Release 2.1
+below), and so is release 2.0 (run F-3). Release 1.2 is the clean-checkout run C-7
 of ``make signoff``: it rebuilt release 1.1, in which the lane (``svr_lane``) is signed off in run L-S13 and the
 top in run T-S9, and applied the metal-only ECO of release 1.2 to both levels, signed off in runs E-L2 (lane) and
 E-T2 (top). Release 1.1 was the clean-checkout run C-5 (L-S11, T-S7). Both levels carry spare cells
@@ -18,24 +18,26 @@ E-T2 (top). Release 1.1 was the clean-checkout run C-5 (L-S11, T-S7). Both level
 release 1.0 name its runs (L-R2, L-S4, L-S5, T-13, T-S2). Figures of the top that rest on the lane's timing view (an
 abstract) or on the tap bank's only Liberty view, which is typical, are marked as estimates.
 
-Release 2.0
+Release 2.1
 -----------
 
-Release 2.0 is commit 5c1b160, whose build inputs are those of commit 3f7dafd that run F-3 built from a clean
-checkout. It is a power release of all layers for the same function as release 1.2. Its outline, every pin of
-both levels and the lane's LEF pins and size equal release 1.2's (``make footprint`` on F-3), so it is a drop-in
-for 1.2. The ports behave as in release 1.2, and ID still reads 0x5356_5202, so software cannot tell the two
-releases apart by the register file.
+Release 2.1 is commit 1d62e57, whose build inputs are those of commit 9e5982f that run F-4 built from a clean
+checkout. It has the function of release 2.0 with one change at the lane's transfer ports: a lane cancels a
+pending tap swap when either of its registered resets is low in the cycle of the swap. In release 2.0 a load
+whose swap edge fell at H4 of a half reset, one edge after the cut-off, still swapped in the new taps; in 2.1 it
+changes no tap, as the interface specification's section Resets during transfers requires. Software that reloads the taps after every half reset is not affected. Both levels
+were laid out anew from that RTL. Their outline, every pin and the lane's LEF pins and size equal releases 1.2
+and 2.0 (``make footprint`` on F-4), so 2.1 is a drop-in for both. ID still reads 0x5356_5202, so software
+cannot tell 1.2, 2.0 and 2.1 apart by the register file.
 
-Release 2.0 is not signed off. The sign-off command gives SIGNOFF OPEN at both levels, open only on the three power
-goals of this release and, at the top, on the levels item, which stays open while the lane's verdict is open.
-Every other check of the command and every project check passed on F-3, and the release runs R-L6 and R-T4 fail on
-those items alone (run record Clean-checkout sign-off and release).
+Release 2.1 is not signed off. The sign-off command gives SIGNOFF OPEN at both levels, open only on the three power
+goals and, at the top, on the levels item, which stays open while the lane's verdict is open. Every other check of
+the command and every project check passed on F-4, and the release runs R-L7 and R-T5 fail on those items alone
+(run record Clean-checkout sign-off and release).
 
-The hand-off set of release 2.0 is what ``make views`` wrote from F-3's routed layouts, checked by ``make
+The hand-off set of release 2.1 is what ``make views`` wrote from F-4's routed layouts, checked by ``make
 views-check`` and timed by ``make handoff-timing`` (every port group within 2 ps of the sign-off SDC). The routed
-DEFs and GDS are these, by MD5. A rebuild of the release (``make release-build RELEASE=5c1b160``, run B-2) gives the
-same DEFs, and GDS files that differ only in the dates of their headers:
+DEFs and GDS are these, by MD5:
 
 .. list-table::
    :header-rows: 1
@@ -45,24 +47,21 @@ same DEFs, and GDS files that differ only in the dates of their headers:
      - ``svr_lane``
      - ``svr``
    * - DEF
-     - cc7d055bc749960fc32b239a465bc039
-     - 659e1d93810c56d12f33a08d2fbbc1b2
+     - 0a20eb0a3e31de481515453ecfc4db18
+     - 440494287eb67c9d361b1d3aacaf07ce
    * - GDS
-     - 8a95d8d25a31b1ea54ea09f3ca32c9d8
-     - 6fc7418b0f1d27b1543a63fc766fdc79
+     - 3cd9dd716cc40621601e02dd03eec8cd
+     - 4291437acab96d9cd015857206aa5569
 
-Known open points of release 2.0, with their figures from F-3:
+Known open points of release 2.1, with their figures from F-4:
 
-* The lane draws 6.09 mW against its goal of 5.70 mW, the top's own cells 31.45 mW against 28.8 mW, and the block
-  93.39 mW against 86.4 mW (92.20 mW with each tap bank counted at 1.5 mW, the goal's basis). Section Power gives
+* The lane draws 6.03 mW against its goal of 5.70 mW, the top's own cells 31.55 mW against 28.8 mW, and the block
+  92.98 mW against 86.4 mW (91.79 mW with each tap bank counted at 1.5 mW, the goal's basis). Section Power gives
   the figures against release 1.2.
 * The scan output buffers are not ``dont_touch`` (only the data port buffers are), so repair and legalization can
-  move them. In F-3 the buffers of ``scan_out[0]`` and ``scan_out[2]`` stand 43.7 and 44.9 um (x plus y) from their
-  pins and that of ``scan_out[3]`` 18.8 um, and the shift models carry those port wires as 4.52, 4.49 and 1.39 fF of
-  pin capacitance, where the other five scan outputs have at most 0.22 fF. In run F-2 it was ``scan_out[2]`` and
-  ``scan_out[4]``, 39 to 44 um away, at a cost of about 5 ps on those outputs. Every limit is met with it: scan
-  shift has +15.0 ps of hold at FF in flat timing, and ``scan_out[2]`` has the top's worst functional setup at FF
-  in flat timing, +219.8 ps.
+  move them. In F-4 each of the eight stands within 2 um of its pin, and the shift models carry at most 0.22 fF of
+  pin capacitance on a scan output. F-3 left those of ``scan_out[0]`` and ``scan_out[2]`` about 44 um away (4.5 fF
+  on the model's pin), within every limit.
 * Every figure at the tap banks' pins rests on the kit's typical view, as in release 1.2.
 
 Hand-off views
@@ -112,6 +111,16 @@ and that every timing model times the scan ports of its mode.
 
 The kit has no layout of the tap-bank macro (``fakeregfile_64x64``). The top's GDS holds an empty cell of that
 name at each of its eight places, and the integrator must take its layout from the memory's supplier.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 5c1b160, whose build inputs are those of commit 3f7dafd that run F-3 built from a clean
+checkout, with the power recovery of all layers for the function of release 1.2. It is not signed off, open only
+on the same power goals as 2.1 (lane 6.09 mW, top 31.45 mW, block 93.39 mW in F-3). Its lane lets a tap swap
+through at the edge after the one that registers a half reset (section Release 2.1). Its routed DEFs are lane
+cc7d055bc749960fc32b239a465bc039 and top 659e1d93810c56d12f33a08d2fbbc1b2 by MD5, and ``make release-build
+RELEASE=5c1b160`` rebuilds them (run B-2).
 
 Release 1.2
 -----------
@@ -951,66 +960,75 @@ run L-S4, 63.10 mW for eight lanes from T-S2), which came from earlier runs.
 The worst drop of both rails lies in the hub, at tap bank 5 (x = 212.0, y = 147.0 um). Note that the kit's typical
 view puts each tap bank at 5.91 mW on the workload, about four times the 1.5 mW that the IR budget counts.
 
-Release 2.0: power before and after
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Releases 2.0 and 2.1: power before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 2.0 below are those of run F-3 (one ``make signoff`` of commit 3f7dafd, runs L-S17 and
-T-S13), on the same workload, mode, corner
-and method as release 1.2's. The outline, every pin of both levels and the lane's LEF pins and size equal release
-1.2's (``make footprint``), so the supply straps and sites above are unchanged. Each tap bank's two clocks are
-gated, the register file, tap control, gather and the lane's register unit have clock gates, the trees use smaller
-buffers below their roots, and the lane's cells with slack moved from SLVT to LVT (run record Power, rows P-1 to
-P-9).
+T-S13), and those of release 2.1 of run F-4 (commit 9e5982f, runs L-S18 and T-S14), on the same workload, mode,
+corner and method as release 1.2's. The outline, every pin of both levels and the lane's LEF pins and size equal
+release 1.2's (``make footprint``), so the supply straps and sites above are unchanged. Each tap bank's two clocks
+are gated, the register file, tap control, gather and the lane's register unit have clock gates, the trees use
+smaller buffers below their roots, and the lane's cells with slack moved from SLVT to LVT (run record Power, rows
+P-1 to P-9).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 36 12 12 12 12 16
 
    * - Figure
      - Release 1.2
      - Release 2.0
-     - Goal of 2.0
+     - Release 2.1
+     - Goal
      - Runs
    * - Power of one lane
      - 6.33 mW
      - 6.09 mW
+     - 6.03 mW
      - 5.70 mW
-     - E-L2, L-S17
+     - E-L2, L-S17, L-S18
    * - Each tap bank, Liberty (per-instance list)
      - 4.41 mW
      - 0.148 mW
+     - 0.148 mW
      - 1.5 mW
-     - E-T2, T-S13
+     - E-T2, T-S13, T-S14
    * - Each tap bank as the sign-off total counts it (with the limits' 1.5 mW)
      - 5.91 mW
      - 1.65 mW
+     - 1.65 mW
      -
-     - E-T2, T-S13
+     - E-T2, T-S13, T-S14
    * - The top's own cells, clock gates included
      - 32.01 mW
      - 31.45 mW
+     - 31.55 mW
      - 28.8 mW
-     - E-T2, T-S13
+     - E-T2, T-S13, T-S14
    * - Whole block, each lane by its own run
      - 129.99 mW
      - 93.39 mW
+     - 92.98 mW
      - 86.4 mW
-     - E-T2, T-S13
+     - E-T2, T-S13, T-S14
    * - Whole block with each tap bank at 1.5 mW, the goal's basis
      - 94.69 mW
      - 92.20 mW
+     - 91.79 mW
      - 86.4 mW
-     - E-T2, T-S13
+     - E-T2, T-S13, T-S14
    * - Static IR drop in a lane, VDD and VSS
      - 0.25%, 0.33%
      - 0.29%, 0.35%
+     - 0.26%, 0.23%
      - 0.8%
-     - L-S11, L-S17
+     - L-S11, L-S17, L-S18
    * - Static IR drop in the top, VDD and VSS, estimate
      - 1.59%, 1.39%
      - 1.02%, 0.74%
+     - 1.09%, 0.72%
      - 2.2%
-     - T-S7, T-S13
+     - T-S7, T-S13, T-S14
 
 The goals of the lane, the top's own cells and the block are not met and stand open in the pending list with their
 causes: the lane's and the channelizer's registers load in every cycle, so gating does not reach them, and the

@@ -502,11 +502,31 @@ A dash means the stage was not reached or the figure does not apply.
      - 0
      - 0 judged
      - 9,446.9
+   * - L-S18
+     - svr_lane
+     - make signoff, clean checkout 9e5982f (F-4, release 2.1): SIGNOFF OPEN, goals only (power 6.030 mW)
+     - +38.3
+     - (one figure for both clocks)
+     - 0
+     - +15.3 (func), +15.3 (shift)
+     - 0
+     - 0
+     - 3,415.3
+   * - T-S14
+     - svr
+     - make signoff, clean checkout 9e5982f (F-4, release 2.1): SIGNOFF OPEN, levels and goals (power 92.979 mW, top 31.551 mW); every other check passed
+     - +50.8
+     - (one figure for both clocks)
+     - 0
+     - +13.9 (func), +13.9 (shift)
+     - 0
+     - 0 judged
+     - 9,512.1
 
 T-5, T-8, T-9, T-11 and T-12 are in the top closure record; their figures were not kept for this table in full. The
 records also hold the hand-off timing runs (H-1, H-2), the timing-model runs M-1, M-2 and M-3, the drop runs
-against supply site spacing (I-2 to I-13), the release runs (R-L1 to R-L6, R-T1 to R-T4), the release builds B-1
-and B-2, the rebuild D-1 and the ECO's development runs (E-L0, E-T0).
+against supply site spacing (I-2 to I-16), the release runs (R-L1 to R-L7, R-T1 to R-T5), the release builds B-1
+to B-3, the rebuild D-1 and the ECO's development runs (E-L0, E-T0).
 
 Records of the runs above:
 

@@ -5,9 +5,9 @@ Releases
 --------
 
 Releases 1.0 to 1.2 are each the commit from whose clean checkout one ``make signoff`` gave SIGNOFF PASS at both
-levels, and on whose layouts ``signoff run signoff/NAME.toml --release`` passed. Release 2.0 is the commit that
-holds the record of its clean-checkout run F-3, and it is released without sign-off, open only on its power goals
-(section Release 2.0). The commits after a release change only documents, the release list of ``release.mk`` and
+levels, and on whose layouts ``signoff run signoff/NAME.toml --release`` passed. Releases 2.0 and 2.1 are each
+the commit that holds the record of its clean-checkout run (F-3, F-4), and they are released without sign-off,
+open only on their power goals (sections Release 2.0 and Release 2.1). The commits after a release change only documents, the release list of ``release.mk`` and
 the record of sign-off figures (``runs/signoff.csv``), which no build step reads, unless a row below says
 otherwise.
 
@@ -35,14 +35,23 @@ otherwise.
      - F-3 (L-S17, T-S13), R-L6, R-T4; not signed off
      - Power recovery on all layers, a drop-in for 1.2: tap-bank clock gating, register clock gating, smaller tree
        buffers, SLVT-to-LVT recovery in the lane, spare flops, routed ECOs at both levels
+   * - 2.1
+     - 1d62e57
+     - F-4 (L-S18, T-S14), R-L7, R-T5; not signed off
+     - A lane cancels a pending tap swap when either registered reset is low in the swap's own cycle; a new layout
+       of both levels from a clean checkout, a drop-in for 2.0
 
 Release 2.0's build inputs are those of commit 3f7dafd, which F-3 built. 5c1b160 adds F-3's record and
 documents only, and the release runs compared the layouts with that record. The later commit 51ee126 changes the
 ECO's summary lines (``tools/eco.tcl``), which is a build input, and no ``make signoff`` of it or of any later
 commit was made, so those commits are not release 2.0.
 
-The RTL was frozen from commit 37bac0b to release 1.2; release 2.0 opens it for power work, each change named in
-its commit. A clone holds no tags, so releases are named by commit alone.
+Release 2.1's build inputs are those of commit 9e5982f, which F-4 built. 8169618 changes documents only, and
+1d62e57 adds F-4's record. The commit after it, 7f06236, adds a make include with the lane bench's runs at other
+tap counts (``tools/lane_bench.mk``), which no target of ``make signoff`` or ``make ci`` calls.
+
+The RTL was frozen from commit 37bac0b to release 1.2; release 2.0 opens it for power work, and release 2.1 for
+the swap mend, each change named in its commit. A clone holds no tags, so releases are named by commit alone.
 
 Building a release
 ~~~~~~~~~~~~~~~~~~
@@ -487,3 +496,88 @@ The GDS files carry the date of their writing in the header of the library and o
 checksums differ from F-3's. Compared record by record with those dates left out, both equal F-3's (a copy with
 one byte changed elsewhere gave another digest). B-2 ran the flow steps only, not the sign-off command; the
 sign-off of these layouts is F-3's.
+
+Release 2.1
+-----------
+
+Release 2.1 mends the lane's tap swap at a half reset (commit 9e5982f): the strobe that reaches the LMS is the
+registered strobe and the lane's transfer enable of the swap's own cycle, so a swap at H4 is cancelled. Both
+levels were laid out anew from a clean checkout, on 25 December 2026:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - F-4: ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`` on a clean checkout of 9e5982f,
+       empty build folder (96 min on a 15-core machine)
+     - Lane (L-S18): SIGNOFF OPEN, 25 checks passed, open only the goals (``power_mw`` 6.0303 against 5.70).
+       Top (T-S14): SIGNOFF OPEN, 26 checks passed, open the goals (``power_mw`` 92.979 against 86.4,
+       ``top_power_mw`` 31.551 against 28.8) and the levels item (the lane is open). Every later step of ``make
+       signoff`` passed (make's status 0). The work tree had no locked copy beside it, so the lock check was not
+       applicable in these runs; ``signoff lock`` passes in the project's checkout (LOCK PASS).
+   * - Routed DEFs and GDS of F-4, MD5
+     - lane DEF 0a20eb0a3e31de481515453ecfc4db18, lane GDS 3cd9dd716cc40621601e02dd03eec8cd, top DEF
+       440494287eb67c9d361b1d3aacaf07ce, top GDS 4291437acab96d9cd015857206aa5569
+   * - Record
+     - ``runs/signoff.csv`` as F-4 wrote it, committed in 1d62e57, the commit that the release runs below compared
+       with (F-4's work tree checked out at 1d62e57, whose build inputs equal 9e5982f's)
+   * - R-L7: ``signoff run signoff/svr_lane.toml --release`` on F-4's lane (``make release-runs``' command, its own
+       folder)
+     - SIGNOFF FAIL on the goals alone (``power_mw`` 6.0303 against 5.70): 26 checks passed, the record among them
+       (18 of 18 figures as recorded)
+   * - R-T5: ``signoff run signoff/svr.toml --release`` on F-4's top
+     - SIGNOFF FAIL on the goals (``power_mw`` 92.979 against 86.4, ``top_power_mw`` 31.551 against 28.8) and the
+       levels item (the lane's run is open): 27 checks passed, the record (21 of 21) and DRC among them
+   * - Drop against supply site spacing on F-4's layout (I-14 to I-16)
+     - @SUPPLY@
+
+The release runs report these items as failed, and no others. R-L7::
+
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail power_mw: 6.0303 (at most 5.7) [open: 6.030 mW against 5.70 mW ...]
+   SIGNOFF FAIL svr_lane (not signed off): 26 passed; failed: goals; not applicable: lock, frozen, macros, antenna,
+   rebuilt, levels, faults
+
+R-T5::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail svr_lane: build/svr_lane/signoff/report.json says OPEN [open: listed at the block's level]
+   FAIL  goals        4 of 6 items passed, 0 s
+           fail power_mw: 92.979 (at most 86.4) [open: ...]
+           fail top_power_mw: 31.551 (at most 28.8) [open: ...]
+   SIGNOFF FAIL svr (not signed off): 27 passed; failed: levels, goals; not applicable: lock, frozen, antenna,
+   rebuilt, faults
+
+The checks that passed in R-L7 are placement, size, structure, design, lvs, crossings, equiv, grid, routing,
+electrical, parasitics, corners, slack, bench, rtl, coverage, exceptions, clocks, constrained, sdc, power, ir, drc,
+gatesim, mutants and record; R-T5 passed the same checks with macros in addition. Against R-L6 and R-T4 only the
+lock check is missing, for the reason above.
+
+A release run fails every item that is open, so release 2.1 stands, like 2.0, with the three power goals and the
+levels item as its only open items.
+
+The lane bench's two new steps ran in the sign-off's bench at TAPS_PER_PATH = 2 (L-S18, 15 of 15 items) and in the
+simulator at 2, 3 and 4 (``make lane-bench-sizes``, bench record, section Lane bench). The lane bench also passed
+on F-4's routed lane netlist with cell models written from Liberty, in four states from an unknown start and from
+three random two-state starts (a run by hand with the cell-model script of the scan shift check, not a make
+target).
+
+Building release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make release-build RELEASE=1d62e57`` builds both levels of release 2.1 through the top's routed ECO with that
+commit's own ``svr_lane-route`` and ``svr-route`` targets and 4 threads, as F-4 did, and compares the routed DEFs
+with F-4's checksums (``release.mk``).
+
+Run B-3 (``make release-build RELEASE=1d62e57 THREADS=4``, 25 December 2026, 10 minutes) gave both routed DEFs
+equal to F-4's::
+
+   release 1d62e57: svr_lane/stages/6_final.def 0a20eb0a3e31de481515453ecfc4db18 equals the recorded checksum
+   release 1d62e57: svr/stages/6_final.def 440494287eb67c9d361b1d3aacaf07ce equals the recorded checksum
+   release 1d62e57: svr_lane/stages/6_final.gds c95427580849018c7ac3c1636328717d
+   release 1d62e57: svr/stages/6_final.gds 067e9a5f9b7c707031a8c62698a26aed
+
+Compared record by record with the dates of the library and structure headers left out, both GDS files equal
+F-4's (a copy with one byte changed gave another digest; a scratch script, not committed). B-3 ran the flow steps
+only; the sign-off of these layouts is F-4's.
