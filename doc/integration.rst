@@ -1112,8 +1112,8 @@ of 5.91), the same three spacings read (``make supply-spacing`` on C-8's layout,
      - I-10
 
 With the tap banks gated the 43.2 um spacing leaves 0.97% of the top's 2.2% at VDD, where release 1.1's layout
-left 0.09%. On F-3's layout, release 2.0 (31.45 mW in the top's own cells), the same three spacings read
-(``make supply-spacing`` after F-3's ``make signoff``, in its work tree, runs I-11 to I-13; the routed DEFs and
+left 0.09%. On F-4's layout, release 2.1 (31.55 mW in the top's own cells), the same three spacings read
+(``make supply-spacing`` after F-4's ``make signoff``, in its work tree, runs I-14 to I-16; the routed DEFs and
 GDS of both levels were equal by MD5 before and after):
 
 .. list-table::
@@ -1127,25 +1127,26 @@ GDS of both levels were equal by MD5 before and after):
      - Run
    * - 10.8, as signed off
      - 759 + 782
-     - 1.02% (7.1 mV)
-     - 0.74% (5.2 mV)
+     - 1.09% (7.6 mV)
+     - 0.71% (5.0 mV)
      - yes
-     - I-11
+     - I-14
    * - 21.6
      - 396 + 408
-     - 1.09% (7.6 mV)
-     - 0.75% (5.2 mV)
+     - 1.17% (8.2 mV)
+     - 0.73% (5.1 mV)
      - yes
-     - I-12
+     - I-15
    * - 43.2
      - 198 + 204
-     - 1.33% (9.3 mV)
-     - 0.84% (5.9 mV)
-     - yes, 0.87% in hand
-     - I-13
+     - 1.41% (9.9 mV)
+     - 0.86% (6.0 mV)
+     - yes, 0.79% in hand
+     - I-16
 
-With release 2.0 the block needs its sites at most 43.2 um apart, the same as release 1.2, and that spacing leaves
-0.87% of the 2.2% at VDD. The lane's own drop at F-3 is 0.29% (VDD) and 0.35% (VSS) against its 0.8%.
+With release 2.1 the block needs its sites at most 43.2 um apart, the same as releases 1.2 and 2.0 (F-3, runs I-11
+to I-13, read 1.33% at VDD there), and that spacing leaves 0.79% of the 2.2% at VDD. The lane's own drop at F-4 is
+0.26% (VDD) and 0.23% (VSS) against its 0.8%.
 
 Tap sets and quadrant after reset
 ---------------------------------

@@ -530,7 +530,7 @@ levels were laid out anew from a clean checkout, on 25 December 2026:
      - SIGNOFF FAIL on the goals (``power_mw`` 92.979 against 86.4, ``top_power_mw`` 31.551 against 28.8) and the
        levels item (the lane's run is open): 27 checks passed, the record (21 of 21) and DRC among them
    * - Drop against supply site spacing on F-4's layout (I-14 to I-16)
-     - @SUPPLY@
+     - 1.09%, 1.17% and 1.41% at VDD for 10.8, 21.6 and 43.2 um, all within 2.2% (integration notes)
 
 The release runs report these items as failed, and no others. R-L7::
 
