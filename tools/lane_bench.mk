@@ -2,8 +2,7 @@
 # Poppy runs the locked lane port bench (+test=ports) on the lane's RTL at TAPS_PER_PATH = 2, 3 and 4, each from a
 # copy of the package under the build folder, as the sizing syntheses do. The sign-off command runs the bench at
 # the package's own value only. A size passes only with exit status 0, the bench's PASS line and no ERROR line, so
-# a compile error, a time-out or a run cut short fails. Not part of CI or make signoff: at TAPS_PER_PATH = 4 the
-# bench's step 'load words during a core reset are not taken' fails (bench record, section Lane bench).
+# a compile error, a time-out or a run cut short fails. Not part of CI or make signoff.
 # LANE_BENCH_RTL names the folder of the lane's sources, to run the bench on another copy of them.
 # Included after tools/flow.mk, which gives design_files and BUILD_DIR.
 POPPY ?= poppy
