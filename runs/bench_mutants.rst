@@ -149,14 +149,33 @@ passed on the lane's synthesized and final netlists of a build of release 2.0's 
 from all ones.
 
 ``make lane-bench-sizes`` runs the lane bench in the simulator at TAPS_PER_PATH = 2, 3 and 4; the sign-off command
-runs it at the package's value, 2. With the swap cancelled by both registered resets in the swap's own cycle it
-passes at 2 and 3. At 4 it fails with one error, a listed miss of the locked bench: the step "load words during a
-core reset are not taken" checks, after the reset, a load of word 7 alone against the set held before the reset
-in every word. At 2 and 3 taps per path word 7 carries no tap, but at 4 it carries tap 35, which the lane takes
-from that word as the interface specification says (section Lane transfer ports, load port), so snapshot word 7
-differs from the bench's expectation. On the lane's RTL before the swap mend (``LANE_BENCH_RTL`` at a copy of it)
-the target fails at 2, 3 and 4 with 4, 6 and 8 errors in the step "a swap at the edge after the registered half
-reset is cancelled", and at 4 also with the one above.
+runs it at the package's value, 2. Run on commit a50216a (seed 1), it passes at 2, 3 and 4; seeds 2, 3 and 17, run
+by hand on the same copies, pass at each size. In the step "load words during a core reset are not taken" the
+load of word 7 alone after the reset writes that word's slots, which hold tap 35 at 4 taps per path (interface
+specification, section Lane transfer ports), so the step expects the set held before the reset with word 7's
+slots from the word sent after it. The target's results on the lane's sources of commit a50216a and, through
+``LANE_BENCH_RTL``, on two other copies of them, all with the bench of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - TAPS_PER_PATH = 2
+     - 3
+     - 4
+   * - unchanged
+     - pass
+     - pass
+     - pass
+   * - hand-mutated ``rtl/lane_regs.sv``, the staging's load write and clock enable gated by the half reset alone, so load
+       words are taken during a core reset
+     - fail, 4 errors in "load words during a core reset are not taken"
+     - fail, 6 errors, same step
+     - fail, 7 errors, same step
+   * - ``rtl/`` of commit 9e5982f's parent, before the swap mend, the registered strobe not cancelled in the swap's own cycle
+     - fail, 4 errors in "a swap at the edge after the registered half reset is cancelled"
+     - fail, 6 errors, same step
+     - fail, 8 errors, same step
 
 The sign-off command takes a second bench of a design as ``[[extra_bench]]`` in its configuration. Such a bench
 counts for coverage and mutants but not at a release, where the design's own bench binds. The lane's
